@@ -167,7 +167,9 @@ apb_irq        out   1     Interrupt, level, high while an enabled cause is set
 In the functional mode ``clk`` runs at up to 1.06 GHz and ``pclk`` at up to
 100 MHz, with no phase relation between them. In the scan mode
 (``test_mode`` = 1) every flop is clocked from ``clk`` at up to 100 MHz and
-shifts while ``scan_en`` is high. ``test_mode`` and ``scan_en`` must be 0 in
+shifts while ``scan_en`` is high. The scan mode also bypasses the reset
+synchronizers, so ``rst_n`` and ``presetn`` then act on their domains
+directly. ``test_mode`` and ``scan_en`` must be 0 in
 operation.
 
 3.2 Core reset
@@ -424,7 +426,8 @@ Plaintext waits in one of 64 hold slots of 256 bytes. A posted write takes a
 slot when its header is accepted. If no slot is free the header waits with
 ``pcie_tready`` low. Reads may reserve at most 40 slots, so at least 24 stay
 for posted writes. With every slot in use the ingress stalls, and the slice
-resumes when a slot is freed.
+resumes when a slot is freed. Only a header waits for a slot: the payload and
+trailer beats of a TLP whose header was accepted never wait for one.
 
 6. Throughput and latency
 =========================
@@ -552,7 +555,11 @@ result.
 A window write takes effect for every TLP whose window read comes after it.
 It also drops every unreleased TLP or read that matched the old entry of that
 set and way, and its APB transfer completes only after every burst already
-released that matched the old entry has received its response. Key table
+released that matched the old entry has received its response. The cycle of
+the window read is not bounded at the ports, so a TLP in flight during the
+write may see either entry. One that matches the old entry and not the new
+one is never released, whatever the cycle: it is dropped without a log entry
+as revoked, or logged with the cause of its failed window check. Key table
 entries in use must not be written; software writes the spare set.
 
 8.5 Interrupts and error log
