@@ -101,8 +101,24 @@ while {[llength $pending] > 0} {
   }
 }
 
+# Chains start on a core-domain flop as well. scan_in is timed on clk, and a
+# first hop into an APB-domain flop was held between scan-mode hold and the
+# functional clk-to-pclk bound.
 set core_ended {}
 foreach members $chains {
+  set first_core -1
+  for {set position 0} {$position < [llength $members]} {incr position} {
+    if {![dict exists $apb_flops [[lindex $members $position] getName]]} {
+      set first_core $position
+      break
+    }
+  }
+  if {$first_core < 0} {
+    error "a chain holds only APB-domain flops"
+  }
+  set moved [lindex $members $first_core]
+  set members [concat [list $moved] [lreplace $members $first_core $first_core]]
+
   set last_core -1
   for {set position [expr {[llength $members] - 1}]} {$position >= 0} {incr position -1} {
     if {![dict exists $apb_flops [[lindex $members $position] getName]]} {
