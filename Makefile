@@ -4,6 +4,10 @@
 
 DESIGN      := ide_slice
 THREADS     ?= 4
+# Synthesis and layout repeat exactly only at one thread count
+FLOW_THREADS := 8
+# The whole sign-off run needs about 36 GB at 4 jobs on this design
+SIGNOFF_JOBS ?= 4
 DESIGN_JSON ?= design.json
 BUILD       := build/$(DESIGN)
 
@@ -13,7 +17,7 @@ BUILD       := build/$(DESIGN)
 
 include tools/tools.mk
 
-export DESIGN THREADS
+export DESIGN THREADS FLOW_THREADS
 
 #------------------------------------------------------------------------------
 # Kit views
@@ -282,7 +286,7 @@ SIGNOFF_DIR := $(BUILD)/signoff_full
 
 signoff: handoff gds
 	mkdir -p $(SIGNOFF_DIR)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_DIR) > $(SIGNOFF_DIR).log 2>&1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) > $(SIGNOFF_DIR).log 2>&1; \
 	  status=$$?; tail -n 1 $(SIGNOFF_DIR).log; \
 	  $(MAKE) --no-print-directory checks THREADS=$(THREADS) || status=1; \
 	  exit $$status

@@ -16,9 +16,7 @@ set out_dir      [require_env OUT_DIR]
 set report_dir   [file join $out_dir reports]
 file mkdir $report_dir
 
-if {[info exists ::env(THREADS)]} {
-  set_thread_count $::env(THREADS)
-}
+set_thread_count [require_env FLOW_THREADS]
 
 #------------------------------------------------------------------------------
 # Kit
