@@ -5,7 +5,7 @@
 set top       $::env(DESIGN)
 set out_dir   $::env(OUT_DIR)
 
-set_thread_count $::env(THREADS)
+set_thread_count $::env(FLOW_THREADS)
 
 #------------------------------------------------------------------------------
 # Libraries

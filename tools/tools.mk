@@ -25,7 +25,7 @@ synthesize = SYNTH_EFFORT=$(SYNTH_EFFORT) $(GATESYN) tools/synth.tcl $(1) > $(2)
 # Layout
 #------------------------------------------------------------------------------
 # $(call layout,SCRIPT,LOG)
-layout = $(LAYPNR) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
+layout = $(LAYPNR) -exit -no_splash -threads $(FLOW_THREADS) $(1) > $(2) 2>&1
 
 #------------------------------------------------------------------------------
 # Equivalence
