@@ -308,8 +308,10 @@ A TLP is checked in this order.
    failure was known, and a verified TLP or read of the stream still waiting
    for release, is dropped and logged once with cause 7, at its header, at
    its MAC check or at its release. So is every TLP and read that a start
-   drops (section 8.2). A read that is dropped because one of its
-   completions was dropped is not logged again at its release. Whether such a TLP reaches the AES
+   drops (section 8.2), when it leaves the verdict queue or at its release.
+   An item that a failed completion, a cancel or a revocation has already
+   dropped is not logged again, and a read that is dropped because one of
+   its completions was dropped is not logged again at its release. Whether such a TLP reaches the AES
    engine is free.
 5. A TLP whose MAC matches is then dropped alone, and logged, if its
    requester ID differs from the stream's (cause 3), if it is a completion whose tag
@@ -509,7 +511,9 @@ to 1, the rotation returns to idle and KEY_SET becomes the current set. A
 MAC failure in the same cycle as the start wins, and FAILED stays set. A
 start drops every TLP and read that the stream still holds, so nothing
 verified before the start is released after it, and the outcome of a TLP
-accepted before the start never reaches the restarted stream. Software starts
+accepted before the start never reaches the restarted stream. A read that
+is still open keeps its tag recorded (section 5.3) until its last
+completion or its cancel, and is logged once at its release. Software starts
 a stream only after the sender has stopped it and its TLPs have arrived.
 KEY_SLOT, CONTEXT and KEY_SET are written only while the stream is disabled
 or failed. Software must load fresh keys before it starts a stream again.
