@@ -244,6 +244,7 @@ include flow/layout.mk
 # Own checks of the targets that sign-off does not measure
 #------------------------------------------------------------------------------
 include scripts/checks.mk
+include tests/unit/unit.mk
 
 #------------------------------------------------------------------------------
 # Continuous integration
