@@ -9,8 +9,11 @@ read_constraints
 set_wire_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Setup repair here as well as after the tree. Without it the reset gating of
+# the port outputs and the GHASH first stage reached -70 ps at placement.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
