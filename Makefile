@@ -8,6 +8,9 @@ THREADS     ?= 4
 FLOW_THREADS := 8
 # The whole sign-off run needs about 36 GB at 4 jobs on this design
 SIGNOFF_JOBS ?= 4
+# SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves
+# the main figures
+SIGNOFF_RECORD ?=
 DESIGN_JSON ?= design.json
 BUILD       := build/$(DESIGN)
 
@@ -287,7 +290,7 @@ SIGNOFF_DIR := $(BUILD)/signoff_full
 
 signoff: handoff gds
 	mkdir -p $(SIGNOFF_DIR)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) > $(SIGNOFF_DIR).log 2>&1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR) > $(SIGNOFF_DIR).log 2>&1; \
 	  status=$$?; tail -n 1 $(SIGNOFF_DIR).log; \
 	  $(MAKE) --no-print-directory checks THREADS=$(THREADS) || status=1; \
 	  exit $$status

@@ -83,6 +83,16 @@ record is the file named in the first column.
      - see record
      - 0 (detailed router's count)
      - 18,296
+   * - r07_scan_start
+     - STREAMS 32, round-two fixes
+     - routed, ECO, final, GDS
+     - 115,135
+     - +44.1
+     - 0
+     - +4.7 (FF), +4.7 (scan FF)
+     - see r06
+     - 0 (sign-off deck, 107 windows)
+     - 18,065
 
 Area for a placed run is the standard-cell area after global placement, and
 for a synthesis run the synthesis estimate. Runs r02 and r03 were made from
