@@ -218,7 +218,13 @@ egress branches when they have no work. Their enables are registered one
 cycle early from ``pcie_tvalid``, ``pcie_rreq_valid``, the synchronized APB
 request, pipeline occupancy, pending AES returns and B responses, the
 clearing sweep and rotation, because a gate near the root sees its enable
-with far less slack than a leaf gate. Branch and leaf gates cover each
+with far less slack than a leaf gate. The GHASH and stream table roots wake
+on events alone: GHASH on a beat in lookup stage 2, an AES return and its
+own activity, the stream table on a register access, a header, a MAC
+failure signalled a cycle ahead, a start and a draining rotation. Activity
+assertions in the RTL fail when either branch is stopped with work. The
+lookup, hold and egress roots still follow occupancy, because they hold
+ungated capture of the AES and fabric ports. Branch and leaf gates cover each
 stream's register group, each slot's state and the accumulators. Only the
 capture registers of the read record port and the core half of the APB
 handshake, the wake logic, the synchronizers and the APB slave run ungated.
@@ -260,6 +266,12 @@ every branch but the capture registers, the wake logic and the APB slave, and
 no SRAM is enabled. The idle limit is 12% of full-load standard-cell power,
 and one stream at a quarter of line rate is held to 40%. Full load is the
 testbench's sustained workload with every stream active.
+
+Between blocks at partial load the GHASH multiplier's input would change
+twice for each block, once with the input register and once with the
+accumulator a cycle later. A copy of the accumulator, clocked with the input
+register, feeds the multiplier instead, so its first stage switches once a
+block.
 
 8. Test
 =======
