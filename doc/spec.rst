@@ -223,8 +223,8 @@ on events alone: GHASH on a beat in lookup stage 2, an AES return and its
 own activity, the stream table on a register access, a header, a MAC
 failure signalled a cycle ahead, a start and a draining rotation. Activity
 assertions in the RTL fail when either branch is stopped with work. The
-lookup, hold and egress roots still follow occupancy, because they hold
-ungated capture of the AES and fabric ports. Branch and leaf gates cover each
+lookup, hold and egress roots still follow occupancy, because their flops
+capture the AES and fabric inputs directly. Branch and leaf gates cover each
 stream's register group, each slot's state and the accumulators. Only the
 capture registers of the read record port and the core half of the APB
 handshake, the wake logic, the synchronizers and the APB slave run ungated.
