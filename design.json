@@ -74,7 +74,8 @@
       "+test=rotation",
       "+test=ordering",
       "+test=cancel_revoke",
-      "+test=posted_priority"
+      "+test=posted_priority",
+      "+test=posted_fill"
     ]
   },
   "spec": "doc/interface.rst",

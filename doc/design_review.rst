@@ -170,6 +170,16 @@ first review, S rows from a second review of the plan.
      - Posted writes take priority at each burst boundary, and reads reserve
        at most 40 slots.
      - ``posted_priority``
+   * - S7
+     - With 63 hold slots held by posted writes, the last free slot can sit
+       in the posted writes' held slot. A read record was then accepted by
+       the slot count but allocated the empty read candidate, so it took a
+       slot in use and later reads of its stream overtook earlier ones.
+       Found by the testbench, not by the review.
+     - serious
+     - A read record takes the posted writes' held slot when its own is
+       empty, as a posted write already took the read's.
+     - ``posted_fill``
 
 2. Status
 =========
