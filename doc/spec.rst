@@ -215,20 +215,36 @@ gives 40 ns.
 ``clk`` enters on the south edge and feeds three levels of clock gates. Root
 gates near the clock entry stop the GHASH, lookup, stream table, hold and
 egress branches when they have no work. Their enables are registered one
-cycle early from ``pcie_tvalid``, ``pcie_rreq_valid``, the synchronized APB
-request, pipeline occupancy, pending AES returns and B responses, the
-clearing sweep and rotation, because a gate near the root sees its enable
-with far less slack than a leaf gate. The GHASH and stream table roots wake
-on events alone: GHASH on a beat in lookup stage 2, an AES return and its
-own activity, the stream table on a register access, a header, a MAC
-failure signalled a cycle ahead, a start and a draining rotation. Activity
-assertions in the RTL fail when either branch is stopped with work. The
-lookup, hold and egress roots still follow occupancy, because their flops
-capture the AES and fabric inputs directly. Branch and leaf gates cover each
-stream's register group, each slot's state and the accumulators. Only the
-capture registers of the read record port and the core half of the APB
-handshake, the wake logic, the synchronizers and the APB slave run ungated.
-Every clock gate's enable is forced on while its domain is in reset, so the
+cycle early, because a gate near the root sees its enable with far less
+slack than a leaf gate, so each wake term must be high in the cycle before
+any flop of its branch changes. The terms are events, not occupancy: each
+unit reports when one of its flops changes at the coming edge, and the root
+also wakes a cycle ahead of every arrival from outside the branch. The table
+gives the wake events of each root.
+
+======== ==============================================================
+Root     Wakes on
+======== ==============================================================
+lookup   its own units' activity, an accepted beat, an AES return, a read
+         record, a GHASH result, an APB access, a drop at release, a write
+         response error
+table    an APB access, a header in lookup stage 1, a MAC failure a cycle
+         ahead, a start, a draining rotation
+GHASH    a beat in lookup stage 2, an AES return, its own activity
+hold     its own activity, a posted header, a read record, a completion at
+         lookup stage 3, an AES return, a verdict, a revocation, a start or
+         failure, release activity, an egress read
+egress   release and egress activity, a read record, a verdict, a hold slot
+         event, a revocation, an APB access, a failure, a write response
+======== ==============================================================
+
+Activity assertions in the RTL fail when a branch is stopped with work. The
+AES return and the fabric's write response are captured on the ungated
+clock, so that their valid can wake the branch that uses them. Branch and
+leaf gates cover each stream's register group, each slot's state and the
+accumulators. Only these capture registers, those of the read record port
+and the core half of the APB handshake, the wake logic, the synchronizers
+and the APB slave run ungated. Every clock gate's enable is forced on while its domain is in reset, so the
 synchronous reset reaches gated flops.
 
 ``pclk`` clocks the APB slave and its half of the handshake. In the ``scan``
