@@ -93,6 +93,16 @@ record is the file named in the first column.
      - see r06
      - 0 (sign-off deck, 107 windows)
      - 18,065
+   * - r08_power_wake
+     - STREAMS 32, W skid, event wake
+     - routed, GDS, whole sign-off
+     - 114,709
+     - +43.5 (sign-off +48.2)
+     - 0
+     - +6.9 (FF), +6.4 in sign-off
+     - see r06
+     - 0 (sign-off deck, 111 windows)
+     - 18,146
 
 Area for a placed run is the standard-cell area after global placement, and
 for a synthesis run the synthesis estimate. Runs r02 and r03 were made from
