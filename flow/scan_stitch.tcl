@@ -104,31 +104,22 @@ while {[llength $pending] > 0} {
 # Chains start on a core-domain flop as well. scan_in is timed on clk, and a
 # first hop into an APB-domain flop was held between scan-mode hold and the
 # functional clk-to-pclk bound.
-set core_ended {}
-foreach members $chains {
-  set first_core -1
-  for {set position 0} {$position < [llength $members]} {incr position} {
+proc core_position {members apb_flops from step} {
+  for {set position $from} {$position >= 0 && $position < [llength $members]} {incr position $step} {
     if {![dict exists $apb_flops [[lindex $members $position] getName]]} {
-      set first_core $position
-      break
+      return $position
     }
   }
-  if {$first_core < 0} {
-    error "a chain holds only APB-domain flops"
-  }
+  error "a chain holds only APB-domain flops"
+}
+
+set core_ended {}
+foreach members $chains {
+  set first_core [core_position $members $apb_flops 0 1]
   set moved [lindex $members $first_core]
   set members [concat [list $moved] [lreplace $members $first_core $first_core]]
 
-  set last_core -1
-  for {set position [expr {[llength $members] - 1}]} {$position >= 0} {incr position -1} {
-    if {![dict exists $apb_flops [[lindex $members $position] getName]]} {
-      set last_core $position
-      break
-    }
-  }
-  if {$last_core < 0} {
-    error "a chain holds only APB-domain flops"
-  }
+  set last_core [core_position $members $apb_flops [expr {[llength $members] - 1}] -1]
   set moved [lindex $members $last_core]
   lappend core_ended [concat [lreplace $members $last_core $last_core] [list $moved]]
 }
