@@ -33,22 +33,23 @@ every flop at the size of its scan twin, raised by the growth that placement
 adds in buffers and larger cells. That growth was 2.5% from the scan netlist
 to the placed design in the run above, and the setting follows it.
 
-The table gives the derivation.
+The table gives the derivation for the netlist of run r09 (``STREAMS`` =
+32), whose outline is the one frozen with the RTL.
 
 ============================== =============== =====================================
 Quantity                       Value           Source
 ============================== =============== =====================================
 Macro area                     14,628.9 um2    8 x 16.72 x 84.0, 2 x 33.25 x 46.8,
                                                8.36 x 33.6
-Cell area, scan twins          19,844.3 um2    synthesized netlist, 29,806 flops
+Cell area, scan twins          16,554.1 um2    synthesized netlist, 24,360 flops
 Placement growth               2.5 %           measured, scan netlist to placed
-Cell area at first placement   20,340.4 um2
-Core area                      57,911.3 um2    14,628.9 + 20,340.4 / 0.47
-Core height                    196.560 um      sqrt(area / 1.5) on the 2.16 um grid
-Core width                     294.624 um      area / height on the 0.054 um site grid
-Aspect ratio                   1.499           target 1.5 within 0.02
+Cell area at first placement   16,967.9 um2
+Core area                      50,732.0 um2    14,628.9 + 16,967.9 / 0.47
+Core height                    183.600 um      sqrt(area / 1.5) on the 2.16 um grid
+Core width                     276.318 um      area / height on the 0.054 um site grid
+Aspect ratio                   1.505           target 1.5 within 0.02
 Core margin                    2.16 um         each side, 8 rows
-Die                            298.944 um      by 200.880 um
+Die                            280.638 um      by 187.920 um, 52,737.5 um2
 ============================== =============== =====================================
 
 The height is rounded to the macro grid of section 3.1, so that macros on the
@@ -94,18 +95,18 @@ alone in R0 with its pins towards the west edge.
 ----------
 
 Each group is placed from its corner of the core. The table gives the rule
-and the place in the run of section 1 (lower left corner of each macro).
+and the place in run r09 (lower left corner of each macro).
 
 ============== ================ ===================================== ======== =================
 Group          Instances        Rule                                  Orient   Place (um)
 ============== ================ ===================================== ======== =================
 Window banks   u_win_bank0..3   top edge on the core's, 20 um from    MY R0    x 22.464 to 85.104,
-                                the west edge, eastwards                       y 114.480
-Hold banks     u_hold_bank0..3  bottom edge on the core's, 20 um      MY R0    x 197.424 to
-                                from the east edge, westwards                  260.064, y 2.160
-Key sets       u_key_set0, 1    top edge on the core's, from the      MY R0    x 197.424, 236.736,
-                                west edge of the hold banks                    y 151.200
-Tracker        u_tracker        20 um from the west edge, centred     R0       22.464, 41.040
+                                the west edge, eastwards                       y 101.520
+Hold banks     u_hold_bank0..3  bottom edge on the core's, 20 um      MY R0    x 178.848 to
+                                from the east edge, westwards                  241.488, y 2.160
+Key sets       u_key_set0, 1    top edge on the core's, from the      MY R0    x 178.848, 218.160,
+                                west edge of the hold banks                    y 138.240
+Tracker        u_tracker        20 um from the west edge, centred     R0       22.464, 34.560
                                 between the bottom edge and the
                                 window banks
 ============== ================ ===================================== ======== =================
@@ -180,16 +181,18 @@ platform's RC settings leave them without resistance.
 The bump array has a 48 um pitch with VDD and VSS in a checkerboard and is
 centred on the core. Along each axis it has either a bump line on the centre
 or two lines half a pitch either side of it, whichever puts more 16 um pads
-wholly inside the core. In the run of section 1 this gives six columns and
-four rows, 12 bumps of each net, with the bumps at x = 29.472 + 48 i and
-y = 28.440 + 48 j and VDD where i + j is odd.
+wholly inside the core. In run r09 this gives six columns and four rows,
+12 bumps of each net, with the bumps at x = 20.319 + 48 i and
+y = 21.960 + 48 j.
 
 Each pad feeds every M9 strap of its net that lies under it. The strap pieces
 under each pad are the block's supply pins, one pin for each bump, and the
 sign-off sources are the points where those straps cross the pad's centre
-line (38 points for VDD and 36 for VSS in that run). The grid stage writes
-them as ``power_sources.toml`` beside its database, a generated fragment for
-the ``[power]`` table of the sign-off configuration.
+line (38 points for each net in run r09). The grid stage writes them as
+``power_sources.toml`` beside its database. ``make power-sources`` copies
+them into ``signoff/ide_slice.power.toml``, the generated ``[power]`` table
+of the sign-off configuration, and ``make signoff`` stops while the committed
+copy differs from the grid's.
 
 Every 256x128 bank lies within half a bump pitch (24 um) of a VDD and of a
 VSS pad, which the floorplan check verifies.

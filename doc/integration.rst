@@ -9,9 +9,25 @@ IDE slice integration notes
 host port, which places four of them. The views are built by ``make
 handoff``: GDS, LEF, Liberty at SS and FF, the routed netlist, SPEF and the
 SDC of each mode. The block's pins, outline and power are given below. The
-outline is fixed at RTL freeze and is stated in the README until then.
+outline was fixed at RTL freeze.
 
-2. Pins
+2. Outline
+==========
+
+The outline follows from 47% utilization of the frozen netlist (run r09).
+The table gives it.
+
+============ ===========================================================
+Quantity     Value
+============ ===========================================================
+Die          280.638 x 187.920 um, 52,737.5 um2
+Core         276.318 x 183.600 um, 2.16 um from each die edge
+Macros       eleven, inside the core, placed as the floorplan document
+             gives
+Routing      signals on M1 to M7, M8 and M9 power only
+============ ===========================================================
+
+3. Pins
 =======
 
 The table gives the side and order of each interface. Buses are placed in
@@ -29,7 +45,7 @@ apb_*, scan_*, test_mode     south  register bus and test controller
 clk, rst_n, pclk, presetn    south  clock and reset distribution
 ============================ ====== =================================================
 
-3. Timing at the boundary
+4. Timing at the boundary
 =========================
 
 The block is closed with 380 ps of the cycle outside it on the PCIe and AES
@@ -39,7 +55,7 @@ near their pins. Inputs are assumed driven by a ``BUFx4_ASAP7_75t_R`` and
 outputs loaded with 4 fF, 10 fF on the fabric port. The top must deliver
 ``clk`` to the block's clock pin with its own insertion delay accounted for.
 
-4. Resets
+5. Resets
 =========
 
 ``rst_n`` must be shared with the slice's ports on the PCIe controller, the
@@ -47,7 +63,7 @@ AES engine and the fabric, so that no burst or TLP stays open across it. Its
 minimum low time is 40 ns and 8 ``clk`` cycles. ``presetn`` resets the APB
 domain alone, minimum 40 ns.
 
-5. Power
+6. Power
 ========
 
 Power and ground come from the bump array over the block at a 48 um pitch,
