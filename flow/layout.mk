@@ -20,7 +20,7 @@ FINAL_VIEWS := $(FINAL_DEF) $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).lef 
   $(CORNERS:%=$(FINAL_DIR)/$(DESIGN)_%.lib) $(CORNERS:%=$(FINAL_DIR)/$(DESIGN)_%.spef) \
   $(MODES:%=$(FINAL_DIR)/$(DESIGN)_%.sdc)
 
-.PHONY: cts route eco final gds handoff layout-picture
+.PHONY: cts route eco final gds handoff layout-picture doc-picture
 
 # $(call check_results,STAGE,FILES)
 check_results = @for result in $(2); do \
@@ -131,3 +131,7 @@ layout-picture: $(FINAL_DEF)
 	DEF=$(FINAL_DEF) PICTURE=$(FINAL_DIR)/$(DESIGN).png OUT_DIR=$(FINAL_DIR) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -gui -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
 	  || { tail -n 20 $(FINAL_DIR)/picture.log; exit 1; }
+
+# The README's picture, 600 pixels wide
+doc-picture: layout-picture
+	convert $(FINAL_DIR)/$(DESIGN).png -resize 600x doc/layout.png
