@@ -103,6 +103,16 @@ record is the file named in the first column.
      - see r06
      - 0 (sign-off deck, 111 windows)
      - 18,146
+   * - r09_frozen
+     - STREAMS 32, frozen RTL
+     - routed, GDS, whole sign-off
+     - 114,494
+     - +31.5 (sign-off +33.6)
+     - 0
+     - +2.5 (FF), +3.4 in sign-off
+     - see r06
+     - 0 (sign-off deck)
+     - 18,125
 
 Area for a placed run is the standard-cell area after global placement, and
 for a synthesis run the synthesis estimate. Runs r02 and r03 were made from
