@@ -184,6 +184,6 @@ first review, S rows from a second review of the plan.
 2. Status
 =========
 
-The runs named above are the testbench's. Which of them pass on the current
-design, and which findings are not yet covered by a passing run, is listed in
-the testbench's pending file and in the README.
+The runs named above are the testbench's. All twelve pass on the frozen RTL
+in the sign-off command's bench check of run r09, so every finding in the
+table is covered by a passing run or by the check named in its row.
