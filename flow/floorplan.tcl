@@ -41,8 +41,9 @@ foreach inst [$block getInsts] {
 #------------------------------------------------------------------------------
 # Outline
 #------------------------------------------------------------------------------
-# The height is put on the macro grid, so that macros at the top edge stay
-# on it, and the width on the site grid makes up the area.
+# The core height is put on the macro grid, so that macros at the top edge
+# stay on it. The die width is then 3:2 of the die height on the site grid,
+# since the top receives the die, not the core.
 set placed_area [expr {$cell_area * (1.0 + $placement_growth)}]
 set core_area   [expr {$macro_area + $placed_area / $utilization_target}]
 foreach lib [$db getLibs] {
@@ -53,9 +54,9 @@ foreach lib [$db getLibs] {
 }
 set site_width  [micron [$site getWidth]]
 set core_height [expr {$macro_grid_y * round(sqrt($core_area / $aspect_ratio) / $macro_grid_y)}]
-set core_width  [expr {$site_width * round($core_area / $core_height / $site_width)}]
-set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
+set die_width   [expr {$site_width * round($aspect_ratio * $die_height / $site_width)}]
+set core_width  [expr {$die_width - 2 * $core_margin}]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -80,12 +81,12 @@ write_report floorplan.rpt [format {Outline of %s
   macro area            %10.1f um2
   core area             %10.1f um2   %.3f x %.3f um
   die area              %10.1f um2   %.3f x %.3f um
-  aspect ratio          %10.3f
+  die aspect ratio      %10.4f
   planned utilization   %10.2f %%} \
   $design_name $cell_count $flop_count $cell_area $placed_area \
   [expr {100.0 * $placement_growth}] $macro_area \
   [expr {$core_width * $core_height}] $core_width $core_height \
   [expr {$die_width * $die_height}] $die_width $die_height \
-  [expr {$core_width / $core_height}] [expr {100.0 * $planned}]]
+  [expr {$die_width / $die_height}] [expr {100.0 * $planned}]]
 
 save_stage 1_floorplan

@@ -14,9 +14,10 @@ set utilization_target     0.47
 set utilization_tolerance  0.02
 set placement_growth       0.025
 
-# Width over height
+# Die width over height. The top receives the die, so the 3:2 ratio is
+# held on the die, and its width may miss it by at most one site.
 set aspect_ratio           1.5
-set aspect_tolerance       0.02
+set aspect_tolerance_um    0.054
 
 set core_margin            2.16
 set site_name              asap7sc7p5t

@@ -39,7 +39,7 @@ if {[info exists ::env(SETTINGS)]} {
 }
 
 set numbers {
-  utilization_target utilization_tolerance aspect_ratio aspect_tolerance
+  utilization_target utilization_tolerance aspect_ratio aspect_tolerance_um
   macro_grid_x macro_grid_y pair_channel west_column east_column macro_halo
   row_min_width bump_pitch scan_chains scan_balance
 }
@@ -126,11 +126,15 @@ set core_height [um [$core dy]]
 #------------------------------------------------------------------------------
 # Outline and utilization
 #------------------------------------------------------------------------------
-set ratio [expr {$core_width / $core_height}]
-if {abs($ratio - $aspect_ratio) <= $aspect_tolerance} {
-  pass outline.aspect [format "%.3f x %.3f um, %.3f" $core_width $core_height $ratio]
+set die_width  [um [$die dx]]
+set die_height [um [$die dy]]
+set ratio [expr {$die_width / $die_height}]
+set excess [expr {$die_width - $aspect_ratio * $die_height}]
+if {abs($excess) <= $aspect_tolerance_um + 1e-6} {
+  pass outline.aspect [format "die %.3f x %.3f um, %.4f" $die_width $die_height $ratio]
 } else {
-  fail outline.aspect [format "%.3f, target %.2f within %.2f" $ratio $aspect_ratio $aspect_tolerance]
+  fail outline.aspect [format "die %.3f x %.3f um, width off %.3f x height by %.3f um, allowed %.3f" \
+    $die_width $die_height $aspect_ratio $excess $aspect_tolerance_um]
 }
 
 set macros {}
