@@ -304,6 +304,32 @@ check-power-sources: $(FLOORPLAN_DB)
 	  || { echo "$(POWER_SOURCES) is not the grid's: run make power-sources and commit it"; exit 1; }
 
 #------------------------------------------------------------------------------
+# Pin order and bumps for the top level
+#------------------------------------------------------------------------------
+# Pins are fixed at the floorplan, so PIN_ORDER_DEF=$(FLOORPLAN_DEF) gives the
+# same table before the layout is routed.
+PIN_ORDER     := doc/pin_order.rst
+PIN_ORDER_DEF ?= $(FINAL_DEF)
+BUMP_REPORT   ?= $(FLOORPLAN_DIR)/reports/bumps.rpt
+PIN_ORDER_NEW := $(BUILD)/pin_order.rst
+pin_order_text = python3 scripts/pin_order.py $(PIN_ORDER_DEF) --bumps $(BUMP_REPORT) --design $(DESIGN)
+
+.PHONY: pin-order check-pin-order
+$(FLOORPLAN_DIR)/reports/bumps.rpt: $(FLOORPLAN_DB)
+	@test -f $@ || { echo "floorplan: no $@"; exit 1; }
+
+pin-order: $(PIN_ORDER_DEF) $(BUMP_REPORT)
+	@mkdir -p $(dir $(PIN_ORDER_NEW))
+	$(pin_order_text) > $(PIN_ORDER_NEW)
+	cp $(PIN_ORDER_NEW) $(PIN_ORDER)
+
+check-pin-order: $(PIN_ORDER_DEF) $(BUMP_REPORT)
+	@mkdir -p $(dir $(PIN_ORDER_NEW))
+	@$(pin_order_text) > $(PIN_ORDER_NEW)
+	@cmp -s $(PIN_ORDER_NEW) $(PIN_ORDER) \
+	  || { echo "$(PIN_ORDER) is not the layout's: run make pin-order and commit it"; exit 1; }
+
+#------------------------------------------------------------------------------
 # Sign-off: the whole command on the final layout, then the own checks
 #------------------------------------------------------------------------------
 SIGNOFF_DIR := $(BUILD)/signoff_full

@@ -104,6 +104,7 @@ state.
 | `make handoff gds` | clock tree, routing, ECO, final views, GDS and the hand-off views |
 | `make signoff` | the whole sign-off on the final layout, then the project's own checks (`make checks`) |
 | `make power-sources` | copies the grid's bump feed points into the sign-off configuration after an outline change |
+| `make pin-order` | writes the pin order and bump table for the top level (`doc/pin_order.rst`) from the layout after an outline or pin change |
 | `make sim`, `make unit-ghash` | the testbench in the simulator, the GHASH unit bench |
 | `make model` | the Murphi models (outside CI) |
 
