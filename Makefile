@@ -334,7 +334,7 @@ check-pin-order: $(PIN_ORDER_DEF) $(BUMP_REPORT)
 #------------------------------------------------------------------------------
 SIGNOFF_DIR := $(BUILD)/signoff_full
 
-signoff: handoff gds check-power-sources
+signoff: handoff gds check-power-sources check-pin-order
 	mkdir -p $(SIGNOFF_DIR)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR) > $(SIGNOFF_DIR).log 2>&1; \
 	  status=$$?; tail -n 1 $(SIGNOFF_DIR).log; \
