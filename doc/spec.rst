@@ -206,6 +206,20 @@ assertion, which is 40 ns at 10 ns per cycle with the assertion itself
 asynchronous) and for two ``clk`` cycles on the core side. The interface
 gives 40 ns.
 
+5.4 Cell count
+--------------
+
+The requirements set no cell count. The first estimate of about 50,000
+cells was replaced by the first synthesis at full size (run r01): the
+planned size is about 92,000 cells at ``STREAMS`` = 32, the smallest stream
+count accepted. Most of the cells hold state. Every ASAP7 flop gives only
+QN, so a register bit costs the flop and an inverter, and the hold buffer's
+103 bits a slot alone come to 6,600 flops. Clock gates in place of enable
+multiplexers remove a third cell from most register bits (run r03). The sign-off
+configuration's ceiling of 100,000 synthesized cells holds (91,856 at the
+frozen RTL, run r09). Neither function nor margins were cut to reach a
+count.
+
 6. Clocks, resets and modes
 ===========================
 
