@@ -1,16 +1,23 @@
 #==============================================================================
-# check_power.tcl  Idle and quarter-load power against full load
+# check_power.tcl  Power of three workloads and their ratios
 #==============================================================================
 
 source [file join [file dirname [info script]] tally.tcl]
 
+set design        [require_env DESIGN]
 set def_file      [require_file DEF]
 set sdc_file      [require_file SDC]
+set netlist_file  [require_file NETLIST]
+set limits_file   [require_file MACRO_LIMITS]
 set activity_dir  [require_env ACTIVITY_DIR]
 set scope         [require_env ACTIVITY_SCOPE]
+set report_dir    [require_env REPORT_DIR]
+set deselected_mw [require_env DESELECTED_MACRO_MW]
 set idle_limit    [require_env IDLE_LIMIT_PCT]
 set quarter_limit [require_env QUARTER_LIMIT_PCT]
 set least_annotated [require_env ANNOTATED_LIMIT_PCT]
+
+file mkdir $report_dir
 
 #------------------------------------------------------------------------------
 # Design, SS libraries, constraints and wires
@@ -33,17 +40,98 @@ if {[info exists env(SPEF)] && $env(SPEF) ne ""} {
   if {[catch {read_spef $spef_file} message]} {
     stop inputs "cannot read $spef_file: $message"
   }
-  figure parasitics "extracted, $spef_file"
+  set parasitics "extracted parasitics ([file tail $spef_file]) and propagated clocks"
 } else {
   source [file join [require_env PLATFORM_DIR] setRC.tcl]
   estimate_parasitics -placement
-  figure parasitics "estimated from placement, ideal clocks"
+  set parasitics "parasitics estimated from placement and ideal clocks"
+}
+figure parasitics $parasitics
+
+#------------------------------------------------------------------------------
+# Cells that power counts
+#------------------------------------------------------------------------------
+# A cell without Liberty is left out of report_power without a word. Only
+# fillers and tap cells, which have no signal pins, may be left out.
+set instances [dict create]
+foreach inst [$block getInsts] {
+  dict incr instances [[$inst getMaster] getName]
+}
+set counted 0
+set physical 0
+set missing {}
+foreach {master count} $instances {
+  if {[llength [get_lib_cells -quiet */$master]] > 0} {
+    incr counted $count
+    continue
+  }
+  set signal_pins 0
+  foreach term [[[ord::get_db] findMaster $master] getMTerms] {
+    if {[$term getSigType] ni {POWER GROUND}} {
+      incr signal_pins
+    }
+  }
+  if {$signal_pins > 0} {
+    lappend missing "$master ($count)"
+  } else {
+    incr physical $count
+  }
+}
+check [expr {[llength $missing] == 0 && $counted > 0}] power.cells_counted \
+  [format "%d instances with Liberty, %d fillers and taps without signal pins%s" $counted $physical \
+    [expr {[llength $missing] ? ", no Liberty for [join $missing {, }]" : ""}]]
+
+#------------------------------------------------------------------------------
+# Specified macro power
+#------------------------------------------------------------------------------
+# The figure of each macro while selected is the specification's, as the
+# locked limits give it for sign-off
+set channel [open $limits_file]
+set limits [read $channel]
+close $channel
+set macro_mw [dict create]
+foreach {line master value} [regexp -all -inline -line {^\s*macro_mw\.(\w+)\s*=\s*([0-9.]+)} $limits] {
+  dict set macro_mw $master $value
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {![dict exists $macro_mw $master]} {
+    stop inputs "$limits_file gives no macro_mw for $master"
+  }
+  lappend macros [$inst getName] $master
+}
+if {[llength $macros] == 0} {
+  stop inputs "no macros in $def_file"
+}
+
+# Share of the window in which a macro is selected. The register file is
+# counted as selected whenever either port is enabled, an upper bound.
+proc selected_share {inst master} {
+  set pins [expr {$master eq "fakeregfile_128x64" ? {wen_in ren_in} : {ce_in}}]
+  set share 0.0
+  foreach name $pins {
+    set pin [get_pins -quiet $inst/$name]
+    if {[llength $pin] != 1} {
+      stop macros "no pin $inst/$name"
+    }
+    lassign [get_property $pin activity] density duty origin
+    if {$origin ne "vcd"} {
+      stop macros "$inst/$name takes its activity from $origin, not from the dump"
+    }
+    set share [expr {$share + $duty}]
+  }
+  return [expr {min(1.0, $share)}]
 }
 
 #------------------------------------------------------------------------------
-# Power of each run in its window
+# Activity and report readers
 #------------------------------------------------------------------------------
-proc read_window {log_file} {
+proc read_log {log_file} {
   if {[catch {open $log_file} channel]} {
     stop inputs "no run log $log_file"
   }
@@ -53,7 +141,10 @@ proc read_window {log_file} {
       || ![regexp -line {^FIGURE power_to_ns (\S+)$} $text -> to_ns]} {
     stop inputs "$log_file gives no power window"
   }
-  return [list $from_ns $to_ns]
+  if {![regexp -line {^(test \S+, seed \S+, clk period \S+ ns)$} $text -> header]} {
+    stop inputs "$log_file does not name its test, seed and period"
+  }
+  return [list $from_ns $to_ns $header]
 }
 
 # Length of the dump's time step in ps
@@ -71,7 +162,8 @@ proc step_ps {vcd_file} {
   return [expr {$count * [dict get $units $unit]}]
 }
 
-# Total power of each group in W. Every line of the report must be understood.
+# Internal, switching, leakage and total power of each group in W. Every
+# line of the report must be understood, and the groups must add up.
 proc power_groups {} {
   set groups [dict create]
   set number {[-+0-9.eE]+}
@@ -79,9 +171,15 @@ proc power_groups {} {
     set line [string trim $line]
     if {[regexp "^(\\w+)\\s+($number)\\s+($number)\\s+($number)\\s+($number)\\s+$number%\$" $line -> group \
           internal switching leakage total]} {
-      dict set groups $group $total
+      dict set groups $group [list $internal $switching $leakage $total]
     } elseif {$line ne "" && ![regexp "^(Group\\s+Internal.*|Power\\s+Power.*|-+|($number%\\s*)+|\\\[(INFO|WARNING) .*)\$" $line]} {
       stop power "power report line not understood: $line"
+    }
+  }
+  set known {Clock Sequential Combinational Macro Pad Total}
+  foreach group [dict keys $groups] {
+    if {$group ni $known} {
+      stop power "report_power gives a group $group that the check does not place"
     }
   }
   foreach group {Total Macro Pad} {
@@ -89,11 +187,21 @@ proc power_groups {} {
       stop power "report_power gives no $group group"
     }
   }
+  set sum 0.0
+  foreach group [lrange $known 0 end-1] {
+    if {[dict exists $groups $group]} {
+      set sum [expr {$sum + [lindex [dict get $groups $group] 3]}]
+    }
+  }
+  set total [lindex [dict get $groups Total] 3]
+  if {abs($sum - $total) > 1e-3 * abs($total) + 1e-9} {
+    stop power [format "groups add up to %.6f W, the report's total is %.6f W" $sum $total]
+  }
   return $groups
 }
 
 # Pins that take their activity from the dump, over all pins
-proc annotated_pct {} {
+proc annotation {} {
   set report [report_text report_activity_annotation]
   set annotated 0
   set total 0
@@ -110,13 +218,22 @@ proc annotated_pct {} {
   if {$total == 0} {
     stop activity "the annotation report counts no pins"
   }
-  return [expr {100.0 * $annotated / $total}]
+  return [list $annotated $total]
 }
 
+proc mw {watts} {
+  return [format "%.3f" [expr {1e3 * $watts}]]
+}
+
+#------------------------------------------------------------------------------
+# Power of each run in its window
+#------------------------------------------------------------------------------
+set workloads {workload "full load" idle "idle" quarter "quarter load"}
 set cell_power [dict create]
-foreach run {workload idle quarter} {
+foreach {run title} $workloads {
   set vcd_file [file join $activity_dir $run.vcd]
-  lassign [read_window [file join $activity_dir $run.log]] from_ns to_ns
+  set log_file [file join $activity_dir $run.log]
+  lassign [read_log $log_file] from_ns to_ns header
   if {![file readable $vcd_file]} {
     stop inputs "no dump $vcd_file"
   }
@@ -126,37 +243,100 @@ foreach run {workload idle quarter} {
   if {[catch {read_vcd -scope $scope -begin_time $begin -end_time $end $vcd_file} message]} {
     stop activity "cannot read $vcd_file: $message"
   }
-  set annotated [annotated_pct]
-  check [expr {$annotated >= $least_annotated}] activity.$run \
+  lassign [annotation] annotated pins
+  set annotated_pct [expr {100.0 * $annotated / $pins}]
+  check [expr {$annotated_pct >= $least_annotated}] activity.$run \
     [format "%.1f %% of pins annotated from %s, %s to %s ns (least %s %%)" \
-      $annotated [file tail $vcd_file] $from_ns $to_ns $least_annotated]
+      $annotated_pct [file tail $vcd_file] $from_ns $to_ns $least_annotated]
 
+  # Groups from the report, standard cells as all that is neither macro nor pad
   set groups [power_groups]
-  set total [dict get $groups Total]
-  set macro [dict get $groups Macro]
-  set cells [expr {$total - $macro - [dict get $groups Pad]}]
-  dict set cell_power $run $cells
-  figure power_${run}_mw [format "%.3f" [expr {1e3 * $total}]]
-  figure macro_power_${run}_mw [format "%.3f" [expr {1e3 * $macro}]]
-  figure cell_power_${run}_mw [format "%.3f" [expr {1e3 * $cells}]]
-  foreach group {Sequential Combinational Clock} {
-    if {[dict exists $groups $group]} {
-      figure [string tolower $group]_power_${run}_mw [format "%.3f" [expr {1e3 * [dict get $groups $group]}]]
-    }
+  set rows {}
+  set cells {0.0 0.0 0.0 0.0}
+  foreach group {Clock Sequential Combinational} {
+    set values [expr {[dict exists $groups $group] ? [dict get $groups $group] : {0.0 0.0 0.0 0.0}}]
+    lappend rows $group $values
+    set cells [lmap sum $cells value $values {expr {$sum + $value}}]
   }
+  set macro [dict get $groups Macro]
+  set other [expr {[lindex [dict get $groups Total] 3] - [lindex $macro 3] - [lindex [dict get $groups Pad] 3]}]
+  if {abs($other - [lindex $cells 3]) > 1e-3 * abs($other) + 1e-9} {
+    stop power "clock, sequential and combinational groups do not add up to the standard cells"
+  }
+  if {[lindex $cells 3] <= 0 || [lindex [lindex $rows 1] 3] <= 0} {
+    stop power "$run: no standard-cell or clock network power"
+  }
+  dict set cell_power $run [lindex $cells 3]
+
+  # Specified macro power, with every macro selected and by enable duty
+  set specified 0.0
+  set by_duty 0.0
+  foreach {inst master} $macros {
+    set selected_mw [dict get $macro_mw $master]
+    set share [selected_share $inst $master]
+    set specified [expr {$specified + $selected_mw}]
+    set by_duty [expr {$by_duty + $share * $selected_mw + (1.0 - $share) * $deselected_mw}]
+  }
+
+  figure power_${run}_from_ns $from_ns
+  figure power_${run}_to_ns $to_ns
+  figure annotated_${run}_pct [format "%.1f" $annotated_pct]
+  foreach {group values} $rows {
+    figure [string tolower $group]_power_${run}_mw [mw [lindex $values 3]]
+  }
+  figure cell_power_${run}_mw [mw [lindex $cells 3]]
+  figure leakage_cell_power_${run}_mw [mw [lindex $cells 2]]
+  figure liberty_macro_power_${run}_mw [mw [lindex $macro 3]]
+  figure specified_macro_power_${run}_mw [format "%.3f" $specified]
+  figure selected_macro_power_${run}_mw [format "%.3f" $by_duty]
+  figure total_power_${run}_mw [format "%.3f" [expr {1e3 * ([lindex $cells 3] + [lindex $macro 3]) + $specified}]]
+
+  # Hand-off report of the run
+  set report_file [file join $report_dir ${design}_power_$run.rpt]
+  set report [open $report_file w]
+  puts $report "Power of $design, $title"
+  puts $report ""
+  puts $report [format "%-22s %s" "Corner" "SS, 0.63 V, 100 C, functional mode"]
+  puts $report [format "%-22s %s" "Parasitics" $parasitics]
+  puts $report [format "%-22s %s" "Activity run" "$header, on [file tail $netlist_file]"]
+  puts $report [format "%-22s %s" "Activity window" "$from_ns to $to_ns ns of [file tail $vcd_file]"]
+  puts $report [format "%-22s %.1f %% of %d pins" "Annotated pins" $annotated_pct $pins]
+  puts $report ""
+  puts $report [format "%-32s %10s %10s %10s %10s" Group Internal Switching Leakage Total]
+  puts $report [format "%-32s %10s %10s %10s %10s" "" (mW) (mW) (mW) (mW)]
+  puts $report [string repeat - 76]
+  foreach {group values} $rows {
+    set name [expr {$group eq "Clock" ? "Clock network" : $group}]
+    puts $report [format "%-32s %10s %10s %10s %10s" $name {*}[lmap value $values {mw $value}]]
+  }
+  puts $report [format "%-32s %10s %10s %10s %10s" "Standard cells" {*}[lmap value $cells {mw $value}]]
+  puts $report [format "%-32s %10s %10s %10s %10s" "Macros, Liberty" {*}[lmap value $macro {mw $value}]]
+  puts $report [string repeat - 76]
+  puts $report [format "%-32s %43s" "Macros, specified, all selected" [format "%.3f" $specified]]
+  puts $report [format "%-32s %43s" "Macros, specified, by enables" [format "%.3f" $by_duty]]
+  puts $report [format "%-32s %43s" "Total, all selected" [mw [expr {[lindex $cells 3] + [lindex $macro 3] + $specified / 1e3}]]]
+  close $report
 }
 
 #------------------------------------------------------------------------------
 # Ratios
 #------------------------------------------------------------------------------
+# Every standard cell counts, the clock network included, and no macro
 set full [dict get $cell_power workload]
-if {$full <= 0} {
-  stop power "full-load standard-cell power is $full W"
-}
+set ratio_file [file join $report_dir ${design}_power_ratios.rpt]
+set report [open $ratio_file w]
+puts $report "Standard-cell power of $design against full load"
+puts $report ""
+puts $report [format "%-14s %12s %12s %12s" Workload "Power (mW)" "Ratio (%)" "Limit (%)"]
+puts $report [string repeat - 53]
+puts $report [format "%-14s %12s %12s %12s" "full load" [mw $full] 100.00 ""]
 foreach {run limit} [list idle $idle_limit quarter $quarter_limit] {
   set ratio [expr {100.0 * [dict get $cell_power $run] / $full}]
+  figure ${run}_ratio_pct [format "%.2f" $ratio]
+  puts $report [format "%-14s %12s %12.2f %12s" [dict get $workloads $run] [mw [dict get $cell_power $run]] $ratio $limit]
   check [expr {$ratio <= $limit}] power.${run}_ratio \
     [format "%.2f %% of full-load standard-cell power (limit %s %%)" $ratio $limit]
 }
+close $report
 
 finish

@@ -18,6 +18,10 @@ QUARTER_LIMIT_PCT := 40
 # Power is only judged when the dumps set the activity of nearly every pin
 ANNOTATED_LIMIT_PCT := 95
 
+# Power of a deselected macro. The selected figures are those of the limits.
+DESELECTED_MACRO_MW := 0.1
+MACRO_LIMITS        := signoff/$(DESIGN).limits.toml
+
 #------------------------------------------------------------------------------
 # Design under check
 #------------------------------------------------------------------------------
@@ -88,12 +92,32 @@ check-sram-enables: $(ACTIVITY_DIR)/passed
 	  --quarter $(ACTIVITY_DIR)/quarter.log $(ACTIVITY_DIR)/quarter.vcd \
 	  > $(CHECK_DIR)/sram_enables.log 2>&1; status=$$?; $(call results,$(CHECK_DIR)/sram_enables.log)
 
-check-power: $(ACTIVITY_DIR)/passed $(CHECK_DEF)
-	@DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) ACTIVITY_DIR=$(ACTIVITY_DIR) ACTIVITY_SCOPE=$(ACTIVITY_SCOPE) \
-	  IDLE_LIMIT_PCT=$(IDLE_LIMIT_PCT) QUARTER_LIMIT_PCT=$(QUARTER_LIMIT_PCT) \
-	  ANNOTATED_LIMIT_PCT=$(ANNOTATED_LIMIT_PCT) \
-	  $(call layout,scripts/check_power.tcl,$(CHECK_DIR)/power.log); \
-	  status=$$?; $(call results,$(CHECK_DIR)/power.log)
+#------------------------------------------------------------------------------
+# Power of the three workloads
+#------------------------------------------------------------------------------
+# The reports are kept when a ratio misses its limit, so that the hand-off
+# shows the miss. They are missing only when the check could not run.
+POWER_DIR     := $(CHECK_DIR)/power
+POWER_LOG     := $(CHECK_DIR)/power.log
+POWER_SUMMARY := $(POWER_DIR)/$(DESIGN)_power.rst
+POWER_REPORTS := $(ACTIVITY_TESTS:%=$(POWER_DIR)/$(DESIGN)_power_%.rpt) $(POWER_DIR)/$(DESIGN)_power_ratios.rpt \
+  $(POWER_SUMMARY)
+
+$(POWER_REPORTS) &: $(ACTIVITY_DIR)/passed $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_SPEF) $(SDC) $(MACRO_LIMITS) \
+    scripts/check_power.tcl scripts/tally.tcl scripts/power_table.py
+	@rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
+	@DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) NETLIST=$(CHECK_NETLIST) ACTIVITY_DIR=$(ACTIVITY_DIR) \
+	  ACTIVITY_SCOPE=$(ACTIVITY_SCOPE) REPORT_DIR=$(POWER_DIR) MACRO_LIMITS=$(MACRO_LIMITS) \
+	  DESELECTED_MACRO_MW=$(DESELECTED_MACRO_MW) IDLE_LIMIT_PCT=$(IDLE_LIMIT_PCT) \
+	  QUARTER_LIMIT_PCT=$(QUARTER_LIMIT_PCT) ANNOTATED_LIMIT_PCT=$(ANNOTATED_LIMIT_PCT) \
+	  $(call layout,scripts/check_power.tcl,$(POWER_LOG)); true
+	@python3 scripts/power_table.py $(POWER_LOG) --design $(DESIGN) --stage $(CHECK_STAGE) > $(POWER_SUMMARY).new \
+	  && mv $(POWER_SUMMARY).new $(POWER_SUMMARY) || { rm -f $(POWER_SUMMARY).new; }
+	@for report in $(POWER_REPORTS); do test -s $$report || { \
+	  grep -E '^FAIL ' $(POWER_LOG) || tail -n 20 $(POWER_LOG); echo "power: no $$report"; exit 1; }; done
+
+check-power: $(POWER_REPORTS)
+	@status=0; $(call results,$(POWER_LOG))
 
 #------------------------------------------------------------------------------
 # Four-state simulation
