@@ -27,6 +27,10 @@ synthesize = SYNTH_EFFORT=$(SYNTH_EFFORT) $(GATESYN) tools/synth.tcl $(1) > $(2)
 # $(call layout,SCRIPT,LOG)
 layout = $(LAYPNR) -exit -no_splash -threads $(FLOW_THREADS) $(1) > $(2) 2>&1
 
+# $(call timing_session,SCRIPT,LOG)
+# Timing alone repeats at any thread count, so it runs at THREADS.
+timing_session = FLOW_THREADS=$(THREADS) $(LAYPNR) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
+
 #------------------------------------------------------------------------------
 # Equivalence
 #------------------------------------------------------------------------------
