@@ -20,7 +20,7 @@ FINAL_VIEWS := $(FINAL_DEF) $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).lef 
   $(CORNERS:%=$(FINAL_DIR)/$(DESIGN)_%.lib) $(CORNERS:%=$(FINAL_DIR)/$(DESIGN)_%.spef) \
   $(MODES:%=$(FINAL_DIR)/$(DESIGN)_%.sdc)
 
-.PHONY: cts route eco final gds handoff layout-picture doc-picture
+.PHONY: cts route eco final gds handoff timing-reports layout-picture doc-picture
 
 # $(call check_results,STAGE,FILES)
 check_results = @for result in $(2); do \
@@ -114,15 +114,43 @@ $(FINAL_GDS): $(FINAL_DIR)/gds_inputs.sha256
 	@tail -n 3 $(FINAL_DIR)/gds.log
 
 #------------------------------------------------------------------------------
+# Routed timing reports
+#------------------------------------------------------------------------------
+# One session for each mode and corner, from the final netlist, the SPEF of
+# the corner and the committed constraints of the mode
+TIMING_DIR     := $(FINAL_DIR)/timing
+TIMING_RUNS    := $(foreach mode,$(MODES),$(CORNERS:%=$(mode)_%))
+TIMING_REPORTS := $(TIMING_RUNS:%=$(TIMING_DIR)/%.summary.txt)
+
+timing-reports: $(TIMING_REPORTS)
+
+$(TIMING_DIR)/inputs.sha256: FORCE | $(FINAL_VIEWS)
+	@$(STAMP) $@ $(FINAL_DIR)/$(DESIGN).v $(CORNERS:%=$(FINAL_DIR)/$(DESIGN)_%.spef) $(SDC) $(SCAN_SDC) \
+	  flow/timing_reports.tcl $(LAYOUT_SETTINGS) $(KIT_VIEWS) -- "$(LAYOUT_VERSION)"
+
+$(TIMING_REPORTS) &: $(TIMING_DIR)/inputs.sha256
+	rm -f $(TIMING_DIR)/*.rpt $(TIMING_DIR)/*.txt $(TIMING_DIR)/*.log
+	$(foreach run,$(TIMING_RUNS),\
+	  export OUT_DIR=$(TIMING_DIR) NETLIST=$(FINAL_DIR)/$(DESIGN).v \
+	    MODE=$(word 1,$(subst _, ,$(run))) CORNER=$(word 2,$(subst _, ,$(run))) \
+	    MODE_SDC=constraints/$(DESIGN)_$(word 1,$(subst _, ,$(run))).sdc \
+	    SPEF=$(FINAL_DIR)/$(DESIGN)_$(word 2,$(subst _, ,$(run))).spef; \
+	  $(call timing_session,flow/timing_reports.tcl,$(TIMING_DIR)/$(run).log) \
+	  || { tail -n 30 $(TIMING_DIR)/$(run).log; exit 1; };)
+	$(call check_results,timing,$(TIMING_REPORTS))
+	@for run in $(TIMING_RUNS); do head -n 3 $(TIMING_DIR)/$$run.summary.txt; done
+
+#------------------------------------------------------------------------------
 # Hand-off views
 #------------------------------------------------------------------------------
 HANDOFF_FILES := $(FINAL_GDS) $(FINAL_VIEWS)
 
-handoff: $(HANDOFF_FILES)
+handoff: $(HANDOFF_FILES) $(TIMING_REPORTS)
 	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/timing
 	cp $(HANDOFF_FILES) $(HANDOFF_DIR)/
-	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_FILES)) > SHA256SUMS
+	cp $(TIMING_DIR)/*.rpt $(TIMING_DIR)/*.summary.txt $(HANDOFF_DIR)/timing/
+	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_FILES)) timing/* > SHA256SUMS
 
 #------------------------------------------------------------------------------
 # Picture of the final layout
