@@ -351,3 +351,165 @@ tracker turned to R180 failed ``macros.orientation``, a copy of the settings
 with a utilization target that is not a number failed ``settings``, and copies
 of the chain file with a line removed or a stray line added failed
 ``scan.file``.
+
+9. Clock
+========
+
+9.1 Tree
+--------
+
+``clk`` enters on the south edge and drives one root buffer near the centre.
+That buffer feeds the five root gates, the ungated registers and the macros
+through their own subtrees. Each root gate drives a tree of its unit, whose
+leaves are the leaf gates and the registers gated at the root alone, and each
+leaf gate drives a tree of its own registers. A register behind both levels
+therefore sits at the end of three nets in series, each with its own root
+buffer and distribution.
+
+``pclk`` passes the test clock mux (``u_apb_clock_mux``, an AO22) and one
+small tree to the 128 APB registers. In the ``scan`` mode the mux selects
+``clk``, so the APB registers shift on the core tree. ``clk`` itself passes
+no mux.
+
+The tree is built by ``flow/cts.tcl`` from the settings below. Leaves aim at
+60 ps of slew at SS, so that the typical-corner limit of sign-off holds with
+room, and skew is bounded at 30 ps before routing. The r09 tree has 3,112
+buffers, 2,410 of them driving registers, and paths of 6 to 11 cells from the
+root buffer (the tree step's own report in the r09 log).
+
+================== ======================================
+Setting            Value
+================== ======================================
+Buffers            BUFx4, BUFx6f, BUFx8, BUFx12 (LVT)
+Root buffer        BUFx12
+Slew aim           60 ps at SS
+Skew bound         30 ps
+Sinks per leaf     24 at most
+Wire estimate      M5 resistance and capacitance
+================== ======================================
+
+9.2 Insertion delay
+-------------------
+
+The clock path of every register was traced from the port at each corner,
+in a session of that corner alone with its own SPEF, and split into the port
+entry, the test clock mux, the root gate, the gates below the root, the
+buffers and the wires between cells. The port entry runs from the pin to the
+root buffer and contains the driving cell of the constraints (BUFx4), which
+stands for the driver at the top level. The figures are late arrivals of the
+rising edge with the 5% late derate, from the routed timing reports of the
+r09 layout in the ``func`` mode (``make timing-reports``).
+
+The table gives the breakdown at SS. The mean is over the 24,257 ``clk``
+registers, each macro row is the latest macro of its group, and the last
+column counts the buffers and gates on the path.
+
+=================== ======= ====== ===== ====== ====== ======= ====== =====
+Sink (SS)           Total   Port   Mux   Root   Lower  Buffers Wire   Cells
+=================== ======= ====== ===== ====== ====== ======= ====== =====
+Mean of registers   405.0   41.6   0.0   29.7   41.8   257.2   34.7   6 + 2
+Latest register     419.8   41.6   0.0   20.5   25.6   288.2   43.9   6 + 2
+Median register     405.4   41.6   0.0   27.2   28.1   279.7   28.8   7 + 2
+Earliest register   376.8   41.6   0.0   44.9   35.8   223.5   31.1   6 + 2
+Window bank 2       392.1   41.6   0.0   20.5   0.0    267.4   62.6   6 + 1
+Hold bank 0         393.4   41.6   0.0   44.9   0.0    260.6   46.3   6 + 1
+Key set 1           395.4   41.6   0.0   20.5   0.0    283.7   49.6   6 + 1
+Tracker (``rclk``)  406.9   41.6   0.0   0.0    0.0    329.6   35.7   8 + 0
+``pclk`` registers  177.3   3.5    47.7  0.0    0.0    103.7   22.3   3 + 0
+=================== ======= ====== ===== ====== ====== ======= ====== =====
+
+The table gives the same at FF.
+
+=================== ======= ====== ===== ====== ====== ======= ====== =====
+Sink (FF)           Total   Port   Mux   Root   Lower  Buffers Wire   Cells
+=================== ======= ====== ===== ====== ====== ======= ====== =====
+Mean of registers   230.2   22.5   0.0   16.3   22.3   134.6   34.6   6 + 2
+Latest register     248.6   22.5   0.0   11.7   27.5   132.4   54.4   6 + 3
+Median register     230.1   22.5   0.0   21.5   11.7   145.6   28.8   7 + 2
+Earliest register   211.6   22.5   0.0   11.7   11.5   136.8   29.1   7 + 2
+Window bank 2       227.3   22.5   0.0   12.3   0.0    131.6   61.0   6 + 1
+Hold bank 0         224.8   22.5   0.0   23.7   0.0    133.7   45.0   6 + 1
+Key set 1           224.5   22.5   0.0   12.3   0.0    141.8   47.9   6 + 1
+Tracker (``rclk``)  230.6   22.5   0.0   0.0    0.0    172.7   35.5   8 + 0
+``pclk`` registers  102.9   1.9    26.2  0.0    0.0    52.7    22.1   3 + 0
+=================== ======= ====== ===== ====== ====== ======= ====== =====
+
+Buffers carry 64% of the mean at SS, the gates 18%, the port entry 10% and
+the wires 9%. Of the port entry, 27.6 ps at SS and 9.2 ps at FF is the
+driving cell, and the rest is the wire from the pin to the root buffer.
+
+9.3 Stages against the structure
+--------------------------------
+
+Each stage was checked for whether the clock structure needs it.
+
+- The test clock mux is not on the ``clk`` path, so it adds nothing to the
+  latency of the core registers. It costs ``pclk`` 47.7 ps at SS, and it is
+  needed for scan shift on one tree.
+- The root gates stop whole branches at idle, which the idle power limit of
+  the specification depends on, and their enables are timed for a gate near
+  the root. The gates below them hold the gated share of flops. Both levels
+  are RTL structure, and together they cost 72 ps at SS on average.
+- The buffers follow from the three nets in series. The core net needs a
+  root buffer to reach the five root gates, the ungated registers and the
+  macros across the die. Each gated net needs its own root buffer, because a
+  gate cell cannot drive a unit's distribution. The hold root gate (ICGx5)
+  drives two BUFx12 directly and already reaches 58 ps of slew there (r09,
+  SS). The
+  levels below that carry the fanout and the distance to the registers. Only
+  127 of the 3,112 buffers drive a single load, and these pad the shorter
+  branches to the longest for skew.
+- The port entry belongs to the pin position on the south edge and to the
+  top-level driver, which the constraints model.
+
+No stage was found that the structure does not need, so the tree and its
+settings are unchanged. Removing the padding buffers would shorten only the
+branches that are already early and would raise skew past its bound. A lower
+latency would need fewer nets in series (no leaf gate directly below a root
+gate) or fuller leaf clusters below the leaf gates, where the r09 tree
+averages 10 registers a leaf against the 24 allowed.
+
+Fuller clusters were tried once. The tree stage was run again on the r09
+placement with leaf clusters allowed up to 100 um across, with everything
+else as in ``flow/cts.tcl``. The table compares its report with the same
+stage run unchanged, which repeated the r09 tree exactly. Both read
+placement parasitics.
+
+=============================== ============ ============
+Figure after the tree stage     Unchanged    100 um
+=============================== ============ ============
+Register clock mean, SS         390.0 ps     413.3 ps
+Tree latency, SS                376 to 410   393 to 433
+Tree skew                       33.8 ps      39.8 ps
+Leaf buffers                    2,410        2,513
+Hold buffers                    7,048        8,598
+Setup WNS, SS                   +14.9 ps     +32.9 ps
+Hold WNS, FF                    +5.6 ps      +6.5 ps
+=============================== ============ ============
+
+The latency rose, and the tree added leaf buffers instead of filling them, so
+the setting was not kept.
+
+9.4 Latency and skew at the hand-off
+------------------------------------
+
+Port budgets and the top-level tree use the register latency midway between
+early and late arrival, and skew here is the spread of those midpoints. The
+table gives both from the routed timing reports of the r09 layout.
+
+============================= ========== ==========
+Figure                        SS         FF
+============================= ========== ==========
+``clk`` register latency      378.1 ps   215.4 ps
+``clk`` register skew         39.4 ps    34.0 ps
+``clk`` latest late arrival   419.8 ps   248.6 ps
+``pclk`` register latency     165.1 ps   96.1 ps
+``pclk`` register skew        10.7 ps    6.1 ps
+============================= ========== ==========
+
+The sign-off run of r09 read 379.6 ps at SS and 217.5 ps at FF for the
+``clk`` latency and 41.6 ps for skew, with its own extraction. The timer's
+own skew report also pairs each root gate with the registers that drive its
+enable, and reads 315.5 ps at SS for ``clk`` because the root gates are
+clocked about 300 ps ahead of the registers. That is the intended early
+clock of the root gates, not register skew.
