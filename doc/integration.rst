@@ -6,71 +6,169 @@ IDE slice integration notes
 ========
 
 ``ide_slice`` is delivered as a hard block for the top level of the PCIe
-host port, which places four of them. The views are built by ``make
-handoff``: GDS, LEF, Liberty at SS and FF, the routed netlist, SPEF and the
-SDC of each mode. The block's pins, outline and power are given below. The
-outline was fixed at RTL freeze.
+host port, which places four of them. ``make handoff`` builds the views and
+reports into ``build/ide_slice/handoff/`` with a SHA-256 list of its files.
+The table lists them.
 
-2. Outline
-==========
+============================== ==================================================
+File                           Contents
+============================== ==================================================
+``ide_slice.gds``              layout, cells merged, the SRAM cells empty
+``ide_slice.lef``              abstract with pins, blockages and supply pins
+``ide_slice.v``                routed netlist
+``ide_slice.def``              routed design
+``ide_slice_SS.lib``, ``_FF``  timing models (section 4.3)
+``ide_slice_SS.spef``, ``_FF`` extracted parasitics
+``ide_slice_func.sdc``,        constraints of each mode
+``_scan.sdc``
+``timing/``                    routed timing reports of each mode at SS and FF
+``ide_slice_power_*.rpt``      power of the three workloads and the ratios
+============================== ==================================================
 
-The outline follows from 47% utilization of the frozen netlist (run r09).
-The table gives it.
+The RTL was frozen before the outline, and figures below name the run that
+made them.
+
+2. Outline and placement
+========================
+
+The die is a 3:2 rectangle. Its height is the core height, a multiple of the
+macro grid, plus the 2.16 um margin on each side, and its width is 1.5 times
+the height on the site grid. The table gives the outline.
 
 ============ ===========================================================
 Quantity     Value
 ============ ===========================================================
-Die          280.638 x 187.920 um, 52,737.5 um2
-Core         276.318 x 183.600 um, 2.16 um from each die edge
+Die          281.880 x 187.920 um, 52,970.9 um2, origin at the lower left
+Core         277.560 x 183.600 um, 2.16 um inside each die edge
 Macros       eleven, inside the core, placed as the floorplan document
              gives
-Routing      signals on M1 to M7, M8 and M9 power only
+Routing      signals on M2 to M7, M8 and M9 power only
 ============ ===========================================================
+
+The block is built, timed and checked in R0 alone, and the top must place
+it in R0. The PCIe controller then faces the west edge, the AES-CTR engine
+the north edge, the fabric the east edge, and the register bus, the test
+controller and the clock and reset distribution the south edge. R90 and R270
+cannot be used, because the west and east pins are on the horizontal layers
+M4 and M6 and the north and south pins on the vertical layers M5 and M7. A
+mirrored placement would swap the PCIe and fabric edges or the AES and APB
+edges, and with an even number of bump rows and columns it would also swap
+the VDD and VSS bumps. These orientation limits follow from the pin layers
+and the bump pattern. No mirrored or rotated placement was built or checked.
 
 3. Pins
 =======
 
-The table gives the side and order of each interface. Buses are placed in
-bit order, bit 0 first from the lower left corner going counter-clockwise
-on the south and east sides and clockwise on the west and north sides, as the
-floorplan document shows.
+Every signal pin is one rectangle on the die edge. The table gives the side
+of each interface. *IDE slice pin order*, which is generated from the
+routed layout, gives every pin with its side, order along the side, layer,
+centre and width, and the bump centres by net. ``make signoff`` stops while
+that table differs from the layout.
 
 ============================ ====== =================================================
 Interface                    Side   Neighbour
 ============================ ====== =================================================
 pcie_t*, pcie_rreq_*         west   PCIe controller
 aes_tx_*, aes_rx_*           north  AES-CTR engine
-fab_*                        east   fabric (across the die)
+fab_*                        east   fabric
 apb_*, scan_*, test_mode     south  register bus and test controller
 clk, rst_n, pclk, presetn    south  clock and reset distribution
 ============================ ====== =================================================
 
-4. Timing at the boundary
-=========================
+Buses are placed in bit order, bit 0 nearest the south end on the west and
+east sides and nearest the west end on the north and south sides.
+
+4. Clocks and timing at the boundary
+====================================
+
+4.1 Budgets
+-----------
 
 The block is closed with 380 ps of the cycle outside it on the PCIe and AES
 ports, 510 ps on the fabric port and 4.5 ns on the APB port, counted from the
 mean clock arrival at the block's port registers. Port registers are placed
 near their pins. Inputs are assumed driven by a ``BUFx4_ASAP7_75t_R`` and
-outputs loaded with 4 fF, 10 fF on the fabric port. The top must deliver
-``clk`` to the block's clock pin with its own insertion delay accounted for.
+outputs loaded with 4 fF, 10 fF on the fabric port.
+
+4.2 Clock latency and skew
+--------------------------
+
+The top must deliver ``clk`` to the block's clock pin with its own insertion
+delay and balance the block's latency against the neighbours' registers.
+The table gives the latency at the registers, midway between early and late
+arrival, and the spread of arrivals across the registers, from the routed
+timing reports of run @RUN@. Both include the constraints' BUFx4 port
+driver (@DRV_SS@ ps at SS, @DRV_FF@ ps at FF), which stands for the top's
+driver. The floorplan document's clock section breaks the latency down by
+stage.
+
+======== ============ ============ ============ ============
+Clock    Latency SS   Skew SS      Latency FF   Skew FF
+======== ============ ============ ============ ============
+clk      @CLK_LAT_SS@ @CLK_SK_SS@  @CLK_LAT_FF@ @CLK_SK_FF@
+pclk     @PCLK_LAT_SS@ @PCLK_SK_SS@ @PCLK_LAT_FF@ @PCLK_SK_FF@
+======== ============ ============ ============ ============
+
+4.3 Timing views
+----------------
+
+The Liberty views are timing models written from the routed design with its
+extracted parasitics, one corner a session, from the functional constraints
+without their driving-cell lines, so the top's own drivers come on top of
+them. They hold setup and hold checks of the inputs against ``clk`` and
+``pclk``, clock-to-output arcs, minimum period and pulse width, and the
+insertion delay as minimum and maximum clock tree path tables on ``clk``
+and ``pclk``, indexed by input slew. The top's tree should be balanced
+against these tables. The resets carry setup checks only, and ``test_mode``
+and ``scan_en`` carry no arcs, so scan is timed at the top with the
+``scan`` constraints. Path exceptions given with ``-through`` or ``-to`` are
+not in the models.
+
+The SRAMs have typical-corner timing views only, used at both corners with a
+10% derate, so every path through an SRAM is an estimate. No port's worst
+path starts or ends at an SRAM.
 
 5. Resets
 =========
 
 ``rst_n`` must be shared with the slice's ports on the PCIe controller, the
-AES engine and the fabric, so that no burst or TLP stays open across it. Its
-minimum low time is 40 ns and 8 ``clk`` cycles. ``presetn`` resets the APB
-domain alone, minimum 40 ns.
+AES engine and the fabric, so that no burst or TLP stays open across it.
+``presetn`` resets the APB domain alone. Both are asserted asynchronously and
+released through two-flop synchronizers in their own domains. The table
+gives the sequencing that the top must follow.
 
-6. Power
-========
+=============== ================================ =================================
+Reset           Minimum low time                 After release
+=============== ================================ =================================
+``rst_n``       40 ns and 8 ``clk`` cycles       window entries are cleared for at
+                                                 most 300 ``clk`` cycles, with
+                                                 ``pcie_tready``,
+                                                 ``pcie_rreq_ready`` low and
+                                                 ``STATUS.READY`` at 0
+``presetn``     40 ns                            ``apb_pready`` stays low for two
+                                                 ``pclk`` cycles, so an access
+                                                 started then waits and completes
+                                                 normally; traffic goes on and no
+                                                 core register changes
+=============== ================================ =================================
+
+``clk`` must run while ``rst_n`` is low, and ``pclk`` while ``presetn`` is
+low, so that the synchronous resets reach every flop. A write whose APB
+transfer is cut by ``presetn`` may or may not take effect. Key table contents are not cleared by either
+reset, so keys must be written after power-up before a stream is started.
+In the ``scan`` mode the synchronizers are bypassed and both resets act
+directly.
+
+6. Power grid
+=============
 
 Power and ground come from the bump array over the block at a 48 um pitch,
-VDD and VSS in a checkerboard centred on the core, each bump on a 16 um pad on
-M9. M8 and M9 carry power only. The block's static drop at 1.25 times
-full-load power is held to 3% per rail. A top that adds its own drop must
-share the limit between the levels, since the drops add.
+VDD and VSS in a checkerboard, each bump on a 16 um pad on M9 (*IDE slice
+pin order*, section 2, gives the centres). M8 and M9 carry power only. The
+specification holds the static drop at 1.25 times full-load power to 3% per
+rail. Run @RUN@ gives @IR_VDD@ on VDD and @IR_VSS@ on VSS with ideal
+supplies at the bumps, which leaves @IR_LEFT_VDD@ and @IR_LEFT_VSS@ of the
+3% to the top's own drop, since the drops add.
 
 7. Power by workload
 ====================
@@ -187,3 +285,43 @@ Quarter load   8.529                37.59       40
 
 Taken over sign-off's full-load standard-cell power of 22.435 mW instead, the
 ratios are 10.91% and 38.02%.
+
+8. Scan
+=======
+
+Every flop but the sixteen reset and signal synchronizer flops is a scan
+flop, in sixteen chains stitched by placement. The table gives the scan
+interface.
+
+==================== ===========================================================
+Item                 Value
+==================== ===========================================================
+Chains               16, ``scan_in[i]`` to ``scan_out[i]``, on the south edge
+Length               @CHAIN_LEN@ flops (run @RUN@)
+Shift clock          ``clk`` at up to 100 MHz, every flop on the core tree
+``test_mode``        1 in shift and capture, 0 in operation
+``scan_en``          1 in shift, 0 in capture and in operation
+Resets               synchronizers bypassed while ``test_mode`` is 1
+Chain polarity       the scan flops give only QN, so a chain may invert data
+==================== ===========================================================
+
+In the ``scan`` mode the APB domain is clocked from ``clk`` through the test
+clock mux, so no chain crosses a clock. Clock gates pass the clock while
+``scan_en`` is high. The SRAMs are not scanned.
+
+9. Neighbours
+=============
+
+The block relies on its neighbours for the rules below, which the top must
+keep.
+
+- The AES-CTR engine returns each beat at most 32 ``clk`` cycles after the
+  beat that it answers, in order, and its return path has no backpressure.
+  The slice never stalls that path and has no room for a later return.
+- ``rst_n`` is shared with the PCIe controller, the AES engine and the
+  fabric, so that no TLP, AES exchange or fabric burst stays open across a
+  reset.
+- The fabric accepts every write response, since ``fab_bready`` is high
+  outside reset, and answers each burst with one response.
+- The PCIe controller delivers one 128-bit beat a cycle at most and honours
+  ``pcie_tready``.

@@ -80,7 +80,7 @@ record is the file named in the first column.
      - +12.9
      - 0
      - +8.0 (FF), +5.6 (scan FF)
-     - see record
+     - 493
      - 0 (detailed router's count)
      - 18,296
    * - r07_scan_start
@@ -90,7 +90,7 @@ record is the file named in the first column.
      - +44.1
      - 0
      - +4.7 (FF), +4.7 (scan FF)
-     - see r06
+     - 540
      - 0 (sign-off deck, 107 windows)
      - 18,065
    * - r08_power_wake
@@ -100,7 +100,7 @@ record is the file named in the first column.
      - +43.5 (sign-off +48.2)
      - 0
      - +6.9 (FF), +6.4 in sign-off
-     - see r06
+     - 604
      - 0 (sign-off deck, 111 windows)
      - 18,146
    * - r09_frozen
@@ -110,11 +110,19 @@ record is the file named in the first column.
      - +31.5 (sign-off +33.6)
      - 0
      - +2.5 (FF), +3.4 in sign-off
-     - see r06
+     - 365
      - 0 (sign-off deck)
      - 18,125
 
 Area for a placed run is the standard-cell area after global placement, and
-for a synthesis run the synthesis estimate. Runs r02 and r03 were made from
+for a synthesis run the synthesis estimate. Overflow is the global router's
+total of tracks over the capacity left after the 25% adjustment, summed over
+gcell edges, at the end of its first routing; no edge was short of real
+tracks in any run, and the detailed router cleared each. The logs of r06 to
+r08 had been overwritten, so each was rebuilt from its commit (``573efbc``,
+``8b45fa3`` and ``b72e50d``) in a scratch folder, and reproduced its record's
+cell count and flow slacks exactly before the figure was read. DRC is the
+sign-off command's count where it ran; for r06 only the detailed router's
+own count exists. Runs r02 and r03 were made from
 scratch folders with the committed stage scripts; r03's synthesis setting
 was then committed.
