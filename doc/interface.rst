@@ -511,7 +511,11 @@ to 1, the rotation returns to idle and KEY_SET becomes the current set. A
 MAC failure in the same cycle as the start wins, and FAILED stays set. A
 start drops every TLP and read that the stream still holds, so nothing
 verified before the start is released after it, and the outcome of a TLP
-accepted before the start never reaches the restarted stream. A read that
+accepted before the start never reaches the restarted stream. Each TLP or
+read that passed its checks and waits for release when the start takes
+effect is logged exactly once with cause 7 at its release, with its stream
+and tag in ``LAST_ERROR``, unless a cancel or a revocation has dropped it
+already. A read that
 is still open keeps its tag recorded (section 5.3) until its last
 completion or its cancel, and is logged once at its release. Software starts
 a stream only after the sender has stopped it and its TLPs have arrived.
@@ -603,6 +607,10 @@ resource.
 Case                                                   Outcome
 ====================================================== ==========================================
 MAC failure and a start of the same stream, same cycle Failed stays set
+Start and a verified TLP or read of the stream that    The item is dropped and logged once with
+waits for release                                      cause 7
+Start and the verdict of a TLP of the stream accepted  The TLP is dropped and logged once with
+before it, same cycle                                  cause 7
 Two headers of one stream in consecutive cycles        Counters advance in arrival order
 Read record and a release of one stream, same cycle    Both take effect, the count is the queue length
 Read record and a completion of the same tag           The record is taken first; a completion is
