@@ -187,3 +187,120 @@ first review, S rows from a second review of the plan.
 The runs named above are the testbench's. All twelve pass on the frozen RTL
 in the sign-off command's bench check of run r09, so every finding in the
 table is covered by a passing run or by the check named in its row.
+
+3. Closure findings
+===================
+
+A reading of the signed-off state (commit ``4156834``, layout r09) against
+the hand-off gave nine findings. The table keeps each with its failing
+case, severity, fix or the reason for none, and the run or test that covers
+it. The RTL stayed frozen for all of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 34 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The die was 280.638 x 187.920 um (1.493:1). The core had been set to
+       3:2, but the top receives the die.
+     - moderate
+     - The die height stays on the macro grid (core 183.60 um) and the die
+       width is 1.5 times the die height on the site grid: 281.880 x 187.920
+       um, core 277.560 x 183.600 um, 46.7% planned utilization. The next
+       core height on the macro grid down (181.44 um) would give 47.9%,
+       further from 47%. The floorplan check holds the die width to 1.5
+       times its height within one site, and the bump feed points were
+       regenerated.
+     - floorplan check ``outline.aspect`` (seen failing at a ratio of
+       1.499); r10
+   * - C2
+     - The sign-off result rested on one layout, r09, built before later
+       flow commits.
+     - moderate
+     - The whole flow and sign-off were run from a clean checkout with an
+       empty build folder, and the figures were recorded.
+     - r10
+   * - C3
+     - The power check gave 22.69 mW of standard-cell power at full load and
+       sign-off 100.8 mW in all, with 42 mW of specified macro power, and
+       the difference was not explained.
+     - minor
+     - The power check now splits each workload into clock network,
+       sequential and combinational cells, the macros' Liberty power and the
+       specified macro power, counts every standard cell with the clock tree,
+       and fails on a cell without a Liberty model. The missing part was the
+       macros' Liberty power (36.4 mW in r09), which sign-off adds to the
+       specified figure. The totals agree within 0.05% on r09.
+     - power check; integration notes, power by workload; r10
+   * - C4
+     - Mutant survivors of r09 had named stimuli but no test: 1, 29, 91, 99
+       and 101, with 94 possibly redundant and 18 and 20 needing timing or
+       scan.
+     - minor
+     - ``errors`` adds a start while 63 verified posted writes fill every
+       hold slot (29). Every hold-slot walk read in ``posted_priority`` takes
+       a completion that does not complete it after the next record (101).
+       Survivors 1, 91 and 99 were reasoned equivalent at the ports (99 for
+       resets of at least the specified minimum), not proved, so no test was
+       built for them. A proof in ``tb/proofs`` shows that a cancel error
+       always finds the tracker busy, so 94's term is not needed. 18 would
+       show in a scan-shift simulation of the mutated netlist or in its
+       static timing, and 20 only in a timed scan-mode simulation. Neither
+       was run.
+     - ``errors``, ``posted_priority``; mutant check (27 of 30 and 17 of 20
+       in the testbench's function checks; r10)
+   * - C5
+     - A start in the cycle of a passing verdict of a TLP accepted before
+       the failure (model case F4) had no bench run.
+     - minor
+     - ``errors`` sweeps the start over 18 cycles across that verdict, from
+       6 cycles before to 11 after, by the APB write's offset, with the AES
+       latency set by the test. The sweep checks the outcome but does not
+       catch any one of the start's drop mechanisms removed alone, since the
+       failure itself marks the TLP's hold slot.
+     - ``errors``
+   * - C6
+     - The design logs one cause-7 entry for each verified TLP or read that a
+       start drops, but the bench accepted either outcome, and the check was
+       a directed test outside the bench.
+     - minor
+     - The interface specification states the rule (sections on stream
+       control and on where requests meet), and the scoreboard counts the
+       entries exactly. A read that is still open at the start is logged at
+       its release by the specification, but the scoreboard expects no
+       entry for it. No run reaches that case, so the gap is listed in the
+       testbench plan.
+     - ``errors`` (start with every hold slot held, start across a
+       verdict), ``rotation``
+   * - C7
+     - The run table gave "see r06" for the global routing overflow of later
+       runs.
+     - minor
+     - The table gives the overflow and the sign-off DRC count of every
+       routed run. The logs of r06 to r08 were gone, so each was rebuilt from
+       its commit and matched its record's cell count and slacks exactly
+       before the figure was read.
+     - run table
+   * - C8
+     - The README gave a planned size of 50,000 cells, an estimate that the
+       specification does not set.
+     - minor
+     - The design specification gives the planned size as corrected by the
+       first synthesis, about 92,000 cells at ``STREAMS`` = 32, with its
+       reason. Function and margins are unchanged.
+     - r01, design specification (sizes and margins)
+   * - C9
+     - Sign-off read a clock latency of 0.38 ns at SS, 40% of the period,
+       which the top must balance, with no breakdown.
+     - moderate
+     - The floorplan document's clock section splits the latency at SS and
+       FF into port entry, test clock mux, root gate, lower gates, buffers
+       and wire. No stage was found that the structure does not need, so
+       the tree is unchanged; a trial with fuller leaf clusters raised the
+       latency and was not kept.
+     - routed timing reports (r09, r10)
