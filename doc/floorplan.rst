@@ -33,8 +33,12 @@ every flop at the size of its scan twin, raised by the growth that placement
 adds in buffers and larger cells. That growth was 2.5% from the scan netlist
 to the placed design in the run above, and the setting follows it.
 
-The table gives the derivation for the netlist of run r09 (``STREAMS`` =
-32), whose outline is the one frozen with the RTL.
+The die, which the top receives, is a 3:2 rectangle. The core height is
+taken from the core area for a 3:2 core and rounded to the macro grid of
+section 3.1, so that macros on the top edge stay on it. The die height adds
+the margins, and the die width is 1.5 times the die height on the site grid,
+so the core width follows from the die. The table gives the derivation for
+the frozen netlist.
 
 ============================== =============== =====================================
 Quantity                       Value           Source
@@ -44,26 +48,32 @@ Macro area                     14,628.9 um2    8 x 16.72 x 84.0, 2 x 33.25 x 46.
 Cell area, scan twins          16,554.1 um2    synthesized netlist, 24,360 flops
 Placement growth               2.5 %           measured, scan netlist to placed
 Cell area at first placement   16,967.9 um2
-Core area                      50,732.0 um2    14,628.9 + 16,967.9 / 0.47
+Core area aimed at             50,732.0 um2    14,628.9 + 16,967.9 / 0.47
 Core height                    183.600 um      sqrt(area / 1.5) on the 2.16 um grid
-Core width                     276.318 um      area / height on the 0.054 um site grid
-Aspect ratio                   1.505           target 1.5 within 0.02
 Core margin                    2.16 um         each side, 8 rows
-Die                            280.638 um      by 187.920 um, 52,737.5 um2
+Die height                     187.920 um      core height and two margins
+Die width                      281.880 um      1.5 x die height on the 0.054 um
+                                               site grid
+Core width                     277.560 um      die width less two margins
+Core                           50,960.0 um2    planned utilization 46.7 %
+Die                            52,970.9 um2    aspect ratio 1.5000
 ============================== =============== =====================================
 
-The height is rounded to the macro grid of section 3.1, so that macros on the
-top edge stay on it, and the width then takes up the rounding. The plan
-expected about 10,000 um2 of cells and a core of 232 x 155 um. The first full
-synthesis has about twice that, and the outline follows the netlist at each
-run until it is frozen at RTL freeze.
+The next core height on the macro grid below, 181.44 um, gives a 3:2 die of
+278.64 x 185.76 um and 47.9% planned utilization, so 187.92 um is the die
+height nearest 47%. The floorplan check holds the die width to 1.5 times the
+die height within one site. Until run r09 the core was the 3:2 rectangle and
+the die was 280.638 x 187.920 um (1.493:1). The plan expected about 10,000
+um2 of cells and a core of 232 x 155 um. The first full synthesis has about
+twice that, and the outline followed the netlist at each run until RTL
+freeze.
 
 2.2 Utilization
 ---------------
 
 Utilization is the area of all standard cells but taps over the core less
-the macros. It read 46.7% after global placement and 47.0% on the placed
-design, which includes the repair buffers and the scan enable tree. The
+the macros. On the 3:2 outline it read 47.24% on the placed design, which
+includes the repair buffers and the scan enable tree (run r10). The
 floorplan check holds it to 47% within 2 points on the placed design.
 
 3. Macros
@@ -95,16 +105,16 @@ alone in R0 with its pins towards the west edge.
 ----------
 
 Each group is placed from its corner of the core. The table gives the rule
-and the place in run r09 (lower left corner of each macro).
+and the place in run r10 (lower left corner of each macro).
 
 ============== ================ ===================================== ======== =================
 Group          Instances        Rule                                  Orient   Place (um)
 ============== ================ ===================================== ======== =================
 Window banks   u_win_bank0..3   top edge on the core's, 20 um from    MY R0    x 22.464 to 85.104,
                                 the west edge, eastwards                       y 101.520
-Hold banks     u_hold_bank0..3  bottom edge on the core's, 20 um      MY R0    x 178.848 to
-                                from the east edge, westwards                  241.488, y 2.160
-Key sets       u_key_set0, 1    top edge on the core's, from the      MY R0    x 178.848, 218.160,
+Hold banks     u_hold_bank0..3  bottom edge on the core's, 20 um      MY R0    x 180.144 to
+                                from the east edge, westwards                  242.784, y 2.160
+Key sets       u_key_set0, 1    top edge on the core's, from the      MY R0    x 180.144, 219.456,
                                 west edge of the hold banks                    y 138.240
 Tracker        u_tracker        20 um from the west edge, centred     R0       22.464, 34.560
                                 between the bottom edge and the
@@ -181,14 +191,14 @@ platform's RC settings leave them without resistance.
 The bump array has a 48 um pitch with VDD and VSS in a checkerboard and is
 centred on the core. Along each axis it has either a bump line on the centre
 or two lines half a pitch either side of it, whichever puts more 16 um pads
-wholly inside the core. In run r09 this gives six columns and four rows,
-12 bumps of each net, with the bumps at x = 20.319 + 48 i and
+wholly inside the core. In run r10 this gives six columns and four rows,
+12 bumps of each net, with the bumps at x = 20.940 + 48 i and
 y = 21.960 + 48 j.
 
 Each pad feeds every M9 strap of its net that lies under it. The strap pieces
 under each pad are the block's supply pins, one pin for each bump, and the
 sign-off sources are the points where those straps cross the pad's centre
-line (38 points for each net in run r09). The grid stage writes them as
+line (36 points for each net in run r10). The grid stage writes them as
 ``power_sources.toml`` beside its database. ``make power-sources`` copies
 them into ``signoff/ide_slice.power.toml``, the generated ``[power]`` table
 of the sign-off configuration, and ``make signoff`` stops while the committed
@@ -317,7 +327,8 @@ understand, and on a layout that it cannot read. The table lists its items.
 ======================== ==========================================================
 Item                     Requirement
 ======================== ==========================================================
-outline.aspect           core width over height 1.5 within 0.02
+outline.aspect           die width 1.5 times the die height within one site
+                         (0.054 um)
 outline.utilization      47% within 2 points, cells but taps over core less macros
 macros.count             4 window banks, 4 hold banks, 2 key sets, 1 tracker
 macros.legal             R0 or MY, on the macro grid, inside the core, fixed,
@@ -350,7 +361,8 @@ The check was seen to fail on bad inputs: a copy of the placed DEF with the
 tracker turned to R180 failed ``macros.orientation``, a copy of the settings
 with a utilization target that is not a number failed ``settings``, and copies
 of the chain file with a line removed or a stray line added failed
-``scan.file``.
+``scan.file``, and a copy of the settings with an aspect ratio of 1.499 failed
+``outline.aspect`` on the 3:2 die.
 
 9. Clock
 ========
