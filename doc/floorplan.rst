@@ -507,17 +507,25 @@ the setting was not kept.
 
 Port budgets and the top-level tree use the register latency midway between
 early and late arrival, and skew here is the spread of those midpoints. The
-table gives both from the routed timing reports of the r09 layout.
+table gives both from the routed timing reports of the r09 layout and of the
+r10 layout, which is the same netlist and flow on the 3:2 die.
 
-============================= ========== ==========
-Figure                        SS         FF
-============================= ========== ==========
-``clk`` register latency      378.1 ps   215.4 ps
-``clk`` register skew         39.4 ps    34.0 ps
-``clk`` latest late arrival   419.8 ps   248.6 ps
-``pclk`` register latency     165.1 ps   96.1 ps
-``pclk`` register skew        10.7 ps    6.1 ps
-============================= ========== ==========
+============================= ========== ========== ========== ==========
+Figure                        r09 SS     r09 FF     r10 SS     r10 FF
+============================= ========== ========== ========== ==========
+``clk`` register latency      378.1 ps   215.4 ps   391.8 ps   221.9 ps
+``clk`` register skew         39.4 ps    34.0 ps    63.0 ps    45.6 ps
+``clk`` latest late arrival   419.8 ps   248.6 ps   450.3 ps   264.4 ps
+``pclk`` register latency     165.1 ps   96.1 ps    187.7 ps   108.7 ps
+``pclk`` register skew        10.7 ps    6.1 ps     19.1 ps    10.7 ps
+============================= ========== ========== ========== ==========
+
+The r10 tree came out one buffer level deeper on average than r09's (seven
+against six on the mean register path), with the same settings, so its mean
+late arrival at SS rose from 405.0 to 419.4 ps. Its latest register,
+``fab_awaddr[4]`` of the egress, sits behind three gates with 73 ps of wire
+at SS, and sets the larger skew. No setting was changed for r10, so the
+cause was not traced further than these reports.
 
 The sign-off run of r09 read 379.6 ps at SS and 217.5 ps at FF for the
 ``clk`` latency and 41.6 ps for skew, with its own extraction. The timer's

@@ -97,16 +97,16 @@ The top must deliver ``clk`` to the block's clock pin with its own insertion
 delay and balance the block's latency against the neighbours' registers.
 The table gives the latency at the registers, midway between early and late
 arrival, and the spread of arrivals across the registers, from the routed
-timing reports of run @RUN@. Both include the constraints' BUFx4 port
-driver (@DRV_SS@ ps at SS, @DRV_FF@ ps at FF), which stands for the top's
-driver. The floorplan document's clock section breaks the latency down by
-stage.
+timing reports of run r10. The latencies include the port entry from the pin to the
+root buffer (38.4 ps at SS, 20.9 ps at FF), which contains the constraints'
+BUFx4 driver standing for the top's. The floorplan document's clock section
+breaks the latency down by stage.
 
 ======== ============ ============ ============ ============
 Clock    Latency SS   Skew SS      Latency FF   Skew FF
 ======== ============ ============ ============ ============
-clk      @CLK_LAT_SS@ @CLK_SK_SS@  @CLK_LAT_FF@ @CLK_SK_FF@
-pclk     @PCLK_LAT_SS@ @PCLK_SK_SS@ @PCLK_LAT_FF@ @PCLK_SK_FF@
+clk      391.8 ps     63.0 ps      221.9 ps     45.6 ps
+pclk     187.7 ps     19.1 ps      108.7 ps     10.7 ps
 ======== ============ ============ ============ ============
 
 4.3 Timing views
@@ -154,8 +154,9 @@ Reset           Minimum low time                 After release
 
 ``clk`` must run while ``rst_n`` is low, and ``pclk`` while ``presetn`` is
 low, so that the synchronous resets reach every flop. A write whose APB
-transfer is cut by ``presetn`` may or may not take effect. Key table contents are not cleared by either
-reset, so keys must be written after power-up before a stream is started.
+transfer is cut by ``presetn`` may or may not take effect. Key table
+contents are not cleared by either reset, so keys must be written after
+power-up before a stream is started.
 In the ``scan`` mode the synchronizers are bypassed and both resets act
 directly.
 
@@ -166,9 +167,11 @@ Power and ground come from the bump array over the block at a 48 um pitch,
 VDD and VSS in a checkerboard, each bump on a 16 um pad on M9 (*IDE slice
 pin order*, section 2, gives the centres). M8 and M9 carry power only. The
 specification holds the static drop at 1.25 times full-load power to 3% per
-rail. Run @RUN@ gives @IR_VDD@ on VDD and @IR_VSS@ on VSS with ideal
-supplies at the bumps, which leaves @IR_LEFT_VDD@ and @IR_LEFT_VSS@ of the
-3% to the top's own drop, since the drops add.
+rail, which sign-off checks as 2.4% at full load. The sign-off run of r10
+gives 1.27% (7.99 mV) on VDD and 1.37% (8.62 mV) on VSS at full load with
+ideal supplies at the bumps. Scaled to 1.25 times full load that is 1.58%
+and 1.71%, which leaves 1.42% on VDD and 1.29% on VSS of the 3% to the
+top's own drop, since the drops add.
 
 7. Power by workload
 ====================
@@ -198,73 +201,75 @@ estimates.
 -------------
 
 The table compares the power check with the whole sign-off run, both on the
-r09 layout and in the same window (20028.2 to 24208.2 ns of the workload
+r10 layout and in the same window (20028.2 to 24208.2 ns of the workload
 test, seed 1, 0.943 ns clock).
 
 ================================ ============ =============
 Group                            Check (mW)   Sign-off (mW)
 ================================ ============ =============
-Clock network                    4.320        4.253
-Sequential cells                 6.283        6.229
-Combinational cells              12.084       11.954
-Standard cells                   22.687       22.435
-Macros, Liberty                  36.154       36.359
+Clock network                    4.288        4.222
+Sequential cells                 6.308        6.254
+Combinational cells              11.951       11.838
+Standard cells                   22.547       22.313
+Macros, Liberty                  36.152       36.375
 Macros, specified, all selected  42.000       42.000
-Total                            100.841      100.795
+Total                            100.698      100.688
 Macros, specified, by enables    9.764
 ================================ ============ =============
 
-Sign-off reports 100.8 mW as one total, of which 22.4 mW is standard cells,
-36.4 mW the macros' Liberty power and 42 mW the specified macro power. Its
-sign-off Liberty figure above is the macro total less the specified 42 mW. The
-two tools use the same test, seed, window and corner, and agree within 0.05%
-on the total. Standard-cell power differs by 1.1% (0.25 mW). The tools take
+Sign-off reports 100.7 mW in all, of which 22.3 mW is standard cells
+(clock, sequential and combinational groups as above), and 78.4 mW the
+macros, which is their Liberty power and the specified 42 mW together. The
+sign-off Liberty figure above is that macro total less the specified 42 mW.
+The two tools use the same test, seed, window and corner, and agree within
+0.01% on the total. Standard-cell power differs by 1.0% (0.23 mW). The tools take
 the activity differently (a dump of the power check's own run against
 sign-off's toggle count of its own run), read different parasitics (the
 router's SS extraction against sign-off's own) and different constraints (the
 functional SDC with propagated clocks against port loads and drivers alone).
-Which of these accounts for the 0.25 mW has not been measured.
+Which of these accounts for the 0.23 mW has not been measured. In r09 the
+same comparison gave 22.687 against 22.435 mW.
 
 7.2 Idle
 --------
 
-The table gives idle power from the power check on the r09 layout, in the
+The table gives idle power from the power check on the r10 layout, in the
 window 7838.2 to 11613.6 ns of the idle test. Sign-off measures the full-load
 workload only.
 
 ================================ ============
 Group                            Check (mW)
 ================================ ============
-Clock network                    0.922
-Sequential cells                 0.360
-Combinational cells              1.166
-Standard cells                   2.448
+Clock network                    0.804
+Sequential cells                 0.366
+Combinational cells              1.180
+Standard cells                   2.349
 Macros, Liberty                  7.123
 Macros, specified, all selected  42.000
-Total                            51.571
+Total                            51.473
 Macros, specified, by enables    1.100
 ================================ ============
 
-Leakage at SS, 100 C is 1.088 mW of the 2.448 mW of standard-cell power. No
+Leakage at SS, 100 C is 1.064 mW of the 2.349 mW of standard-cell power. No
 macro is enabled in the window, so the specified macro power by enables is the
 deselected figure of all eleven.
 
 7.3 Quarter load
 ----------------
 
-The table gives quarter-load power from the power check on the r09 layout, in
+The table gives quarter-load power from the power check on the r10 layout, in
 the window 1778.2 to 7442.0 ns of the quarter test.
 
 ================================ ============
 Group                            Check (mW)
 ================================ ============
-Clock network                    2.575
-Sequential cells                 2.013
-Combinational cells              3.940
-Standard cells                   8.529
-Macros, Liberty                  33.896
+Clock network                    2.532
+Sequential cells                 2.028
+Combinational cells              3.917
+Standard cells                   8.477
+Macros, Liberty                  33.895
 Macros, specified, all selected  42.000
-Total                            84.425
+Total                            84.372
 Macros, specified, by enables    3.248
 ================================ ============
 
@@ -273,18 +278,19 @@ Macros, specified, by enables    3.248
 
 The specification's idle and quarter-load limits apply to standard-cell power,
 which counts the clock network, sequential and combinational cells and no
-macro. The table gives the ratios of the power check on the r09 layout.
+macro. The table gives the ratios of the power check on the r10 layout.
 
 ============== ==================== =========== ===========
 Workload       Standard cells (mW)  Ratio (%)   Limit (%)
 ============== ==================== =========== ===========
-Full load      22.687               100.00
-Idle           2.448                10.79       12
-Quarter load   8.529                37.59       40
+Full load      22.547               100.00
+Idle           2.349                10.42       12
+Quarter load   8.477                37.60       40
 ============== ==================== =========== ===========
 
-Taken over sign-off's full-load standard-cell power of 22.435 mW instead, the
-ratios are 10.91% and 38.02%.
+Taken over sign-off's full-load standard-cell power of 22.313 mW instead, the
+ratios are 10.53% and 37.99%. Run r09 gave 10.79% and 37.59% in the power
+check.
 
 8. Scan
 =======
@@ -297,7 +303,7 @@ interface.
 Item                 Value
 ==================== ===========================================================
 Chains               16, ``scan_in[i]`` to ``scan_out[i]``, on the south edge
-Length               @CHAIN_LEN@ flops (run @RUN@)
+Length               1,522 to 1,523 flops (run r10)
 Shift clock          ``clk`` at up to 100 MHz, every flop on the core tree
 ``test_mode``        1 in shift and capture, 0 in operation
 ``scan_en``          1 in shift, 0 in capture and in operation

@@ -113,6 +113,16 @@ record is the file named in the first column.
      - 365
      - 0 (sign-off deck)
      - 18,125
+   * - r10_clean_rebuild
+     - STREAMS 32, frozen RTL, 3:2 die
+     - clean rebuild, whole sign-off
+     - 116,461
+     - +57.4 (sign-off +60.9)
+     - 0
+     - +6.6 (FF), +5.6 in sign-off
+     - 380
+     - 0 (sign-off deck, 111 windows)
+     - 18,254
 
 Area for a placed run is the standard-cell area after global placement, and
 for a synthesis run the synthesis estimate. Overflow is the global router's
