@@ -142,14 +142,18 @@ so two TLPs can follow with no bubble.
 
 The table lists the eleven SRAM instances.
 
-================== =================== ================ ====================================== ==================================
-Instances          Macro               Size (um)        Use                                    Enable
-================== =================== ================ ====================================== ==================================
-u_win_bank0..3     fakeram_256x128     16.72 x 84.0     window ways, 256 sets                  all four on a lookup, table access or sweep
-u_hold_bank0..3    fakeram_256x128     16.72 x 84.0     hold buffer, beat i of slot s in bank (s + i) mod 4  only the bank written or read
-u_key_set0, 1      fakeram7_64x256     33.25 x 46.8     H and H squared for 64 key slots       only the set read
-u_tracker          fakeregfile_128x64  8.36 x 33.6      one read record per tag                write on record, read on completion
-================== =================== ================ ====================================== ==================================
+================== =================== ================ ============================== =============================
+Instances          Macro               Size (um)        Use                            Enable
+================== =================== ================ ============================== =============================
+u_win_bank0..3     fakeram_256x128     16.72 x 84.0     window ways, 256 sets          all four on a lookup, table
+                                                                                       access or sweep
+u_hold_bank0..3    fakeram_256x128     16.72 x 84.0     hold buffer, beat i of slot s  only the bank written or read
+                                                        in bank (s + i) mod 4
+u_key_set0, 1      fakeram7_64x256     33.25 x 46.8     H and H squared for 64 key     only the set read
+                                                        slots
+u_tracker          fakeregfile_128x64  8.36 x 33.6      one read record per tag        write on record, read on
+                                                                                       completion
+================== =================== ================ ============================== =============================
 
 A tracker record holds the stream, the reserved slot, the host address's
 low bits and the length. The destination address lives in the slot's state.

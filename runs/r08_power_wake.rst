@@ -1,6 +1,6 @@
-=====================================================================
+=======================================================================
 r08: W skid, cause-7 logging, GHASH operand, event wake; whole sign-off
-=====================================================================
+=======================================================================
 
 The RTL of commit ``961b1f9`` carries the egress W skid entry, the cause-7
 entries for items that a start drops, the GHASH accumulator copy and the
