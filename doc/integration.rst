@@ -125,8 +125,10 @@ and ``scan_en`` carry no arcs, so scan is timed at the top with the
 not in the models.
 
 The SRAMs have typical-corner timing views only, used at both corners with a
-10% derate, so every path through an SRAM is an estimate. No port's worst
-path starts or ends at an SRAM.
+10% derate, so every path through an SRAM is an estimate. The worst setup
+path of r10 at SS starts at a window bank (+57.4 ps in the routed timing
+report), so the block's setup figure is itself an estimate. In r09 no port's
+worst path started or ended at an SRAM; r10 was not examined for that.
 
 5. Resets
 =========

@@ -42,7 +42,7 @@ the top level.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS (routed) | 943 ps | +60.9 ps sign-off, +57.4 ps flow timer | r10 |
+| Core clock, setup at SS (routed) | 943 ps | +60.9 ps sign-off, +57.4 ps flow timer (its worst path starts at a window bank, whose timing view is typical only) | r10 |
 | Hold, every mode and corner | no negative slack | +5.6 ps func and scan FF, +17.4 ps SS | r10, sign-off |
 | Setup after placement | within 5% (-47 ps) | -10.5 ps WNS, -10.5 ps TNS | r10 |
 | Cells | planned about 92,000 (first synthesis), ceiling 100,000 | 91,856 synthesized, 116,461 routed | r10 |
