@@ -21,7 +21,8 @@ Release commit          the one that adds this document; it differs from
 Outline                 die 281.880 x 187.920 um, core 277.560 x 183.600 um
 Sign-off                SIGNOFF PASS, 28 checks passed, the rest not
                         applicable (``make signoff``)
-Release bars            @RELEASE_VERDICT@
+Release bars            SIGNOFF PASS, 29 checks passed, the record check
+                        among them (``signoff run --release``)
 Own checks              all passed
 ======================= ======================================================
 
@@ -38,10 +39,11 @@ Command                       Result                               Time
 ``make signoff``              synthesis to GDS, hand-off timing    108 min
 with ``SIGNOFF_RECORD``       and power reports, SIGNOFF PASS,
 set to ``--record``           own checks passed, figures recorded
-``make handoff``              nothing left to build                under 1 min
-``signoff run`` with          @RELEASE_RESULT@                     @RELEASE_TIME@
-``--release``, 4 jobs, its
-own output folder
+``make handoff``              hand-off folder written again from   under 1 min
+                              the built views and reports
+``signoff run`` with          SIGNOFF PASS, 29 checks passed,      84 min
+``--release``, 4 jobs, its    record check against the figures
+own output folder             just written, nothing pending
 ============================= ==================================== ==============
 
 The run record is r10 (run table and record in ``runs/``). Its figures are

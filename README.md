@@ -17,7 +17,7 @@ laid out on the 3:2 die and signed off from a clean checkout. Run r10 built
 commit `385d770` from an empty build folder with nothing else running:
 `make signoff SIGNOFF_RECORD=--record` ended **SIGNOFF PASS** (28 checks
 passed, the rest not applicable) and every one of the project's own checks
-passed. @RELEASE_SENTENCE@ The later commits change only documents, run
+passed. The release bars run on the same layout (`signoff run --release`, its own output folder, 84 minutes) also ended **SIGNOFF PASS**, with 29 checks passed, the record check among them. The later commits change only documents, run
 records and committed excerpts. `doc/release.rst` gives what the release
 holds and what is open. Every figure below is from r10 unless another run
 is named.
@@ -103,7 +103,11 @@ gave:
 | antenna | not applicable (no rules in the kit) | frozen, rebuilt, levels, faults | not applicable |
 | record | figures written to `runs/signoff.csv` | | |
 
-@RELEASE_PARAGRAPH@
+The release bars run on the same layout (`signoff run
+signoff/ide_slice.toml -j 4 --release`, 84 minutes) passed the same checks
+and the record check against the figures just written, 29 in all, and ended
+**SIGNOFF PASS** (`runs/signoff_release_r10_excerpt.txt`). Nothing is on the
+pending list.
 
 The check lines are in `runs/signoff_r10_excerpt.txt`, the own checks'
 results in `runs/checks_r10_excerpt.txt` and the routed timing summaries in
