@@ -25,8 +25,8 @@ File                           Contents
 ``ide_slice_power_*.rpt``      power of the three workloads and the ratios
 ============================== ==================================================
 
-The RTL was frozen before the outline, and figures below name the run that
-made them.
+Figures below come from run r10, the release run, unless another run is
+named.
 
 2. Outline and placement
 ========================
