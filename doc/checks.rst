@@ -160,43 +160,47 @@ is not checked, because the pins alone do not show it.
 ----------------
 
 ``check_power.tcl`` reads the routed layout and its SS parasitics, and each
-run's dump over its window, and takes the standard-cell power as the total
-less the macro and pad groups. Idle must be at most 12% and quarter load at
-most 40% of the workload's standard-cell power. Each dump must give the
-activity of at least 95% of the pins, so that default activities never set a
-result. Power is taken at SS with the functional constraints and propagated
-clocks.
+run's dump over its window. It splits the power of each workload into the
+clock network (clock buffers, inverters and gates), sequential and
+combinational cells, the macros' Liberty power and the specified macro
+power, and fails if the groups do not add up to the total or if any cell
+with signal pins has no Liberty model. The ratios take standard-cell power,
+the clock network included and no macro. Idle must be at most 12% and
+quarter load at most 40% of the workload's standard-cell power. Each dump
+must give the activity of at least 95% of the pins, so that default
+activities never set a result. Power is taken at SS with the functional
+constraints and propagated clocks. The check writes a report for each
+workload, the ratios and a summary table, which the hand-off carries.
 
 4. Results
 ==========
 
-The figures below come from ``make checks`` on the first routed layout of
-the flow (final stage, ``STREAMS`` = 32), with the chain list of the
-placement that it was routed from. The three testbench runs passed on its
-netlist. The table gives them.
+The figures below come from ``make checks`` in the release run r10, on its
+routed layout and with the chain list of its placement. The table gives
+them.
 
 ===================== ===================================================== ======
 Check                 Figure                                                Result
 ===================== ===================================================== ======
-Vt mix                SLVT 6.87%, LVT 11.44%, RVT 81.69% of 112,822 cells   pass
-Clock gating          98.92% of 24,100 flops                                pass
-Clock tree, SS        ``clk`` 282.7 to 431.6 ps, ``pclk`` 170.0 to 202.1 ps pass
-Clock tree, FF        ``clk`` 159.3 to 260.5 ps, ``pclk`` 98.1 to 119.2 ps  pass
-Scan shift            16 chains of 1,505 and 1,506 flops                    pass
+Vt mix                SLVT 5.03%, LVT 12.50%, RVT 82.47% of 116,568 cells   pass
+Clock gating          98.92% of 24,374 flops                                pass
+Clock tree, SS        ``clk`` 336.9 to 450.3 ps, ``pclk`` 160.9 to 205.0 ps pass
+Clock tree, FF        ``clk`` 189.7 to 264.4 ps, ``pclk`` 94.0 to 119.1 ps  pass
+Scan shift            16 chains of 1,522 and 1,523 flops                    pass
 Four-state outputs    12 outputs known, RTL and netlist                     pass
 SRAM enables, idle    no macro enabled at 4,000 edges                       pass
 SRAM enables, quarter every rule held, key set 1 never enabled              pass
-Idle power            2.78 of 24.53 mW standard-cell power, 11.33%          pass
-Quarter-load power    11.40 of 24.53 mW standard-cell power, 46.47%         fail
+Cells counted         116,579 instances with Liberty                        pass
+Idle power            2.349 of 22.547 mW standard-cell power, 10.42%        pass
+Quarter-load power    8.477 of 22.547 mW standard-cell power, 37.60%        pass
 ===================== ===================================================== ======
 
-Under quarter load the clock group takes 4.13 mW of the 5.57 mW that it
-takes at full load, so the root gates are open for most of the window. The
-placed design before the clock tree, with wires estimated and ideal clocks,
-gave 8.07% and 40.09%, so the tree and the routed wires add about six
-points. The clock tree figures are the earliest and latest arrival at a
-register clock pin in the functional mode, and the scan mode gives the same
-figures for ``clk``.
+The clock tree figures are the earliest and latest arrival at a register
+clock pin in the functional mode, and the scan mode gives the same figures
+for ``clk``. The first routed layout of the flow (``STREAMS`` = 32, before
+the event wake terms) failed quarter load at 46.47%, because its root gates
+stayed open for most of the window; the runs that followed are in the run
+record.
 
 5. Not checked
 ==============
