@@ -16,6 +16,8 @@ set deselected_mw [require_env DESELECTED_MACRO_MW]
 set idle_limit    [require_env IDLE_LIMIT_PCT]
 set quarter_limit [require_env QUARTER_LIMIT_PCT]
 set least_annotated [require_env ANNOTATED_LIMIT_PCT]
+set macro_idle_limit    [require_env MACRO_IDLE_LIMIT_MW]
+set macro_quarter_limit [require_env MACRO_QUARTER_LIMIT_MW]
 
 file mkdir $report_dir
 
@@ -230,6 +232,7 @@ proc mw {watts} {
 #------------------------------------------------------------------------------
 set workloads {workload "full load" idle "idle" quarter "quarter load"}
 set cell_power [dict create]
+set macro_power [dict create]
 foreach {run title} $workloads {
   set vcd_file [file join $activity_dir $run.vcd]
   set log_file [file join $activity_dir $run.log]
@@ -267,6 +270,7 @@ foreach {run title} $workloads {
     stop power "$run: no standard-cell or clock network power"
   }
   dict set cell_power $run [lindex $cells 3]
+  dict set macro_power $run [lindex $macro 3]
 
   # Specified macro power, with every macro selected and by enable duty
   set specified 0.0
@@ -336,6 +340,18 @@ foreach {run limit} [list idle $idle_limit quarter $quarter_limit] {
   puts $report [format "%-14s %12s %12.2f %12s" [dict get $workloads $run] [mw [dict get $cell_power $run]] $ratio $limit]
   check [expr {$ratio <= $limit}] power.${run}_ratio \
     [format "%.2f %% of full-load standard-cell power (limit %s %%)" $ratio $limit]
+}
+
+# Macro Liberty power, which the macro clock gates hold down at part load
+puts $report ""
+puts $report [format "%-14s %12s %12s" Workload "Macros (mW)" "Limit (mW)"]
+puts $report [string repeat - 40]
+puts $report [format "%-14s %12s %12s" "full load" [mw [dict get $macro_power workload]] ""]
+foreach {run limit} [list idle $macro_idle_limit quarter $macro_quarter_limit] {
+  set macro_mw [mw [dict get $macro_power $run]]
+  puts $report [format "%-14s %12s %12s" [dict get $workloads $run] $macro_mw $limit]
+  check [expr {$macro_mw <= $limit}] power.${run}_macros \
+    [format "%s mW of macro Liberty power (limit %s mW)" $macro_mw $limit]
 }
 close $report
 

@@ -14,6 +14,9 @@ SLVT_LIMIT_PCT    := 25
 GATED_LIMIT_PCT   := 95
 IDLE_LIMIT_PCT    := 12
 QUARTER_LIMIT_PCT := 40
+# Macro Liberty power in mW with the macro clocks gated, release 1.1
+MACRO_IDLE_LIMIT_MW    := 0.5
+MACRO_QUARTER_LIMIT_MW := 6
 
 # Power is only judged when the dumps set the activity of nearly every pin
 ANNOTATED_LIMIT_PCT := 95
@@ -110,6 +113,7 @@ $(POWER_REPORTS) &: $(ACTIVITY_DIR)/passed $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK
 	  ACTIVITY_SCOPE=$(ACTIVITY_SCOPE) REPORT_DIR=$(POWER_DIR) MACRO_LIMITS=$(MACRO_LIMITS) \
 	  DESELECTED_MACRO_MW=$(DESELECTED_MACRO_MW) IDLE_LIMIT_PCT=$(IDLE_LIMIT_PCT) \
 	  QUARTER_LIMIT_PCT=$(QUARTER_LIMIT_PCT) ANNOTATED_LIMIT_PCT=$(ANNOTATED_LIMIT_PCT) \
+	  MACRO_IDLE_LIMIT_MW=$(MACRO_IDLE_LIMIT_MW) MACRO_QUARTER_LIMIT_MW=$(MACRO_QUARTER_LIMIT_MW) \
 	  $(call layout,scripts/check_power.tcl,$(POWER_LOG)); true
 	@python3 scripts/power_table.py $(POWER_LOG) --design $(DESIGN) --stage $(CHECK_STAGE) > $(POWER_SUMMARY).new \
 	  && mv $(POWER_SUMMARY).new $(POWER_SUMMARY) || { rm -f $(POWER_SUMMARY).new; }

@@ -20,6 +20,7 @@ ROWS = [
     ("selected_macro_power_{}_mw", "Macros, specified, by enables", None),
 ]
 RESULT = re.compile(r"^(PASS|FAIL)\s+power\.(\w+)_ratio\s+([0-9.]+) % .*\(limit ([0-9.]+) %\)$", re.M)
+MACRO_RESULT = re.compile(r"^(PASS|FAIL)\s+power\.(\w+)_macros\s+([0-9.]+) mW .*\(limit ([0-9.]+) mW\)$", re.M)
 
 
 class Unreadable(Exception):
@@ -78,6 +79,10 @@ def main():
     ratios = {run: (value, limit, verdict) for verdict, run, value, limit in RESULT.findall(open(args.log).read())}
     if set(ratios) != {"idle", "quarter"}:
         raise Unreadable(f"{args.log} does not judge both ratios")
+    macro_limits = {run: (value, limit, verdict)
+                    for verdict, run, value, limit in MACRO_RESULT.findall(open(args.log).read())}
+    if set(macro_limits) != {"idle", "quarter"}:
+        raise Unreadable(f"{args.log} does not judge the macro power of both part loads")
 
     signoff = None
     if args.signoff:
@@ -113,6 +118,13 @@ def main():
         value, limit, verdict = ratios[run]
         rows.append([title, figures[f"cell_power_{run}_mw"], value, limit, verdict.lower()])
     out += [table(["Workload", "Standard cells (mW)", "Ratio (%)", "Limit (%)", "Result"], rows), ""]
+
+    out += ["Macro Liberty power at part load is held to limits of its own.", ""]
+    rows = [["Full load", figures["liberty_macro_power_workload_mw"], "", ""]]
+    for run, title in WORKLOADS[1:]:
+        value, limit, verdict = macro_limits[run]
+        rows.append([title, value, limit, verdict.lower()])
+    out += [table(["Workload", "Macros, Liberty (mW)", "Limit (mW)", "Result"], rows), ""]
     print("\n".join(out))
 
 
