@@ -32,6 +32,14 @@ from_ns  = "power_from_ns"
 to_ns    = "power_to_ns"
 
 #------------------------------------------------------------------------------
+# Goals of release 1.1
+#------------------------------------------------------------------------------
+# Power on the workload, with a clock gate in front of every macro
+[[goal]]
+figure = "power_mw"
+max    = 80
+
+#------------------------------------------------------------------------------
 # Macros and their simulation models
 #------------------------------------------------------------------------------
 [[macro]]
