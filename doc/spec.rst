@@ -145,8 +145,9 @@ The table lists the eleven SRAM instances.
 ================== =================== ================ ============================== =============================
 Instances          Macro               Size (um)        Use                            Enable
 ================== =================== ================ ============================== =============================
-u_win_bank0..3     fakeram_256x128     16.72 x 84.0     window ways, 256 sets          all four on a lookup, table
-                                                                                       access or sweep
+u_win_bank0..3     fakeram_256x128     16.72 x 84.0     window ways, 256 sets          all four on a lookup or sweep,
+                                                                                       the addressed way on a table
+                                                                                       access
 u_hold_bank0..3    fakeram_256x128     16.72 x 84.0     hold buffer, beat i of slot s  only the bank written or read
                                                         in bank (s + i) mod 4
 u_key_set0, 1      fakeram7_64x256     33.25 x 46.8     H and H squared for 64 key     only the set read
@@ -163,6 +164,69 @@ the controller splits completions at 64-byte boundaries of the host address,
 two completions never share a beat. Posted writes are written packed and
 aligned to their address in the egress. A write to a hold bank has priority
 over a read of the same bank, which then waits one cycle.
+
+From release 1.1 each macro is clocked through a leaf clock gate of its own
+(``u_clock_gate``, an ``ide_clock_gate``) inside its wrapper. The gate is
+enabled exactly when its bank is read or written, and the tracker's when
+either of its ports is. The gate sits behind the root gate of the branch
+whose clock the wrapper receives. The tracker unit runs on the ungated
+``clk``, so its macro gate is the only gate in front of that macro. The table
+gives the clock and the gate enable of each wrapper.
+
+================== ============== ==================== ===================================
+Instances          Wrapper clock  Root gate            Gate enable
+================== ============== ==================== ===================================
+u_win_bank0..3     ``lookup_clk`` u_lookup_root_gate   ``bank_enable[i]``: sweep, lookup
+                                                       read, or table access to way i
+u_key_set0, 1      ``lookup_clk`` u_lookup_root_gate   ``enable[i]``: pipeline read or
+                                                       table access of set i
+u_hold_bank0..3    ``hold_clk``   u_hold_root_gate     ``bank_enable[i]``: write or granted
+                                                       read of bank i
+u_tracker          ``clk``        none                 ``write | read``
+================== ============== ==================== ===================================
+
+A macro's read data is defined in the cycle after a read. In release 1.0
+every edge of the wrapper's clock reached the macro, and the simulation
+models drive the read data unknown after an edge at which the macro is
+deselected. With the gate a deselected macro sees no edge, so its output
+holds the result of its last enabled edge. That is the word last read, or
+after a write to a single-port bank the old word at the written address. An
+edge with only the tracker's write port selected still leaves its read data
+unknown, as in release 1.0.
+
+No port or unit sees this change, because every unit uses a macro's read
+data only in the cycle after a read of that macro, under a registered flag
+of that read. The table gives the use and the flag in each unit.
+
+=============== ================================ =========================================
+Unit            Read data used by                Qualified by
+=============== ================================ =========================================
+ide_window      way hit and owner check          ``check_read``, which is ``lookup_read``
+                                                 registered at the bank edge
+ide_window      table read data                  ``table_done`` registered from a read
+                                                 issue, with the register block's
+                                                 ``table_read``
+ide_key_table   GHASH subkey register and        ``block_first`` (``sent_header_3``), which
+                multiplier operand               is ``key_read`` registered
+ide_key_table   table read data                  ``table_done`` registered from
+                                                 ``table_issue``, with ``table_read``
+ide_hold_buffer egress read-ahead buffer         ``read_data_valid``, which is
+                                                 ``read_grant`` registered
+ide_tracker     stream check                     a well-formed completion header in stage
+                                                 3 (``completion_3``, not ``malformed_3``),
+                                                 which is ``tracker_lookup`` registered
+ide_tracker     completion count, length, rule   ``counted_3``, the same header with a tag
+                check, page and lane offset      hit and a matching stream
+=============== ================================ =========================================
+
+Two units register the read data with every header and apply the flag where
+the registered value is used. The window registers the owner bits of all
+four ways for every header, and the verdict reads them only for a TLP that
+was read and hit (``result_read`` and ``result_match``). Lookup stage 3
+registers the tracker record for every header. The window uses the record's
+page only under ``check_read`` (``window_read`` registered), and the hold
+buffer uses its lane offset only under ``context_write``. For a completion
+both require ``counted_3``.
 
 The macros have a single timing view, so they are timed with a 10% derate.
 Figures that rest on them are estimates.
@@ -262,8 +326,23 @@ clock, so that their valid can wake the branch that uses them. Branch and
 leaf gates cover each stream's register group, each slot's state and the
 accumulators. Only these capture registers, those of the read record port
 and the core half of the APB handshake, the wake logic, the synchronizers
-and the APB slave run ungated. Every clock gate's enable is forced on while its domain is in reset, so the
-synchronous reset reaches gated flops.
+and the APB slave run ungated. Every gate in front of flops that have a
+reset has its enable forced on while its domain is in reset, so the
+synchronous reset reaches them. The macro gates have no such term (section
+6.4).
+
+The eleven macro gates form part of the leaf level (section 4). The window,
+key table and hold macros take theirs below the lookup and hold root gates,
+and the tracker's sits on the ungated ``clk``. A gate's latch is transparent
+while its input clock is low, which includes the whole time that the root
+gate of its branch is stopped. A select made in the first cycle after an idle
+stretch therefore still opens the macro gate at the root gate's first edge.
+The gate's enable is the same select that the macro takes (``ce_in``, or
+``wen_in | ren_in`` for the register file), so the gate passes exactly
+the edges at which the release 1.0 macro wrote or read. The edges that it
+removes are those at which the macro was deselected. The select path ends at
+the gate's enable pin as well as at the macro, and its setup is checked at
+both.
 
 ``pclk`` clocks the APB slave and its half of the handshake. In the ``scan``
 mode a clock mux behind a wrapper clocks the APB domain from ``clk``, so
@@ -292,14 +371,58 @@ and the response is returned the same way. ``STATUS.READY`` and the
 interrupt level cross through two-flop synchronizers. A reset of either
 domain resets both halves of the handshake through a synchronized copy.
 
+6.4 Macro gates in reset
+------------------------
+
+The macro gates have no reset, and their enables carry no reset term. A gate
+holds no state but its latch, which follows the select at every low phase of
+its input clock, so it needs no reset to start or to recover. A core reset,
+alone or in mid-traffic, reaches the macro gates only through the selects.
+At the first edge at which a unit's flops see the reset, a select that the
+unit formed before can still clock its macro, as in release 1.0. From the
+next edge on the reset holds the selects low. The tracker's are cleared with
+its own ``captured`` and the ingress's ``beat_valid``, the key table's with
+the lookup's ``valid_2`` and its own ``table_pending``, and the hold banks'
+with ``write_q`` and the egress's ``read_active``. These gates stay closed
+through the reset and until the first access after it, which opens its gate
+at its own edge.
+
+The window banks are the exception. The reset sets ``sweeping``, so their
+four gates open at every edge of the reset, at which the sweep writes zeros to
+set 0, and at the 256 edges of the clearing sweep after it. The lookup root
+gate is forced on during the reset and woken by the sweep, so these edges
+reach the window gates.
+
 7. Power
 ========
 
 Idle means the link is up with no sessions active. The root gates then stop
 every branch but the capture registers, the wake logic and the APB slave, and
-no SRAM is enabled. The idle limit is 12% of full-load standard-cell power,
-and one stream at a quarter of line rate is held to 40%. Full load is the
-testbench's sustained workload with every stream active.
+no SRAM is enabled. Full load is the testbench's sustained workload with
+every stream active, and quarter load is one stream at a quarter of line
+rate.
+
+The macro Liberty models charge a fixed energy at every edge of the clock pin
+and nothing for a read or write (IDE slice integration notes, section 7). In
+release 1.0 a macro therefore drew its clock power at every edge of its
+wrapper's clock, selected or not. Release 1.1 gates each macro clock with its
+select (section 4), so a macro draws that power only at the edges at which it
+is read or written. The table gives the power targets of release 1.1 with the
+release 1.0 figures of run r10. Sign-off measures the workload power, and
+the power check (IDE slice own checks, section 3.7) measures the rest.
+
+================================= ================ =============== ===========
+Target                            Release 1.1      Release 1.0,    Measured
+                                  limit            run r10         by
+================================= ================ =============== ===========
+Power on the workload             at most 80 mW    100.7 mW        sign-off
+Macro Liberty power, idle         at most 0.5 mW   7.12 mW         power check
+Macro Liberty power, quarter load at most 6 mW     33.9 mW         power check
+Idle standard-cell power          at most 12% of   10.42%          power check
+                                  full load
+Quarter-load standard-cell power  at most 40% of   37.60%          power check
+                                  full load
+================================= ================ =============== ===========
 
 Between blocks at partial load the GHASH multiplier's input would change
 twice for each block, once with the input register and once with the
@@ -312,8 +435,11 @@ block.
 
 Every flop except the reset and signal synchronizers is a scan flop. Sixteen
 chains are stitched by placement, balanced within 10%, and no chain ends on a
-synchronizer's first stage. Clock gates pass the clock while ``scan_en`` is
-high. The SRAMs are not scanned.
+synchronizer's first stage. The clock gates in front of flops pass the clock
+while ``scan_en`` is high. The macro gates do not, because their test input
+is tied low. In shift each macro clock follows the select decoded from
+the shifting flops, as the select did in release 1.0. The SRAMs are not
+scanned.
 
 9. Floorplan and power grid
 ===========================
