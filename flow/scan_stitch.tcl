@@ -50,10 +50,40 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set up   [lsort -integer -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
   set down [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]
 
-  set rising  {}
-  set falling {}
+  # Flops on one clock net are kept together, the groups in the order of
+  # their mean place along the stripe. A hop between flops under different
+  # clock gates sees tens of picoseconds of skew in shift and then needs
+  # hold buffers, while a hop within a group sees almost none.
+  set groups [dict create]
+  set position 0
   foreach entry [concat $up $down] {
     set inst [lindex $entry 0]
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL"} {
+      error "scan flop [$inst getName] has no clock"
+    }
+    dict lappend groups [$clock_net getName] [list $inst $position]
+    incr position
+  }
+  set placed_groups {}
+  dict for {clock_net members} $groups {
+    set sum 0
+    foreach member $members {
+      incr sum [lindex $member 1]
+    }
+    lappend placed_groups [list [expr {double($sum) / [llength $members]}] $members]
+  }
+
+  set ordered {}
+  foreach group [lsort -real -index 0 $placed_groups] {
+    foreach member [lindex $group 1] {
+      lappend ordered [lindex $member 0]
+    }
+  }
+
+  set rising  {}
+  set falling {}
+  foreach inst $ordered {
     if {[string match SDFL* [[$inst getMaster] getName]]} {
       lappend falling $inst
     } else {
