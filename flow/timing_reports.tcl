@@ -283,6 +283,21 @@ foreach clock [lmap clock [all_clocks] {get_name $clock}] {
   puts $clock_report [format "register skew, spread of the midpoints       %7.1f ps" $spread]
   puts $clock_report ""
 
+  # Macro clock pins against the register mean, on the same midpoints
+  if {[llength $macros] > 0} {
+    puts $clock_report [format "%-52s %9s %9s" "macro clock pin" "arrival" "to mean"]
+    set offsets {}
+    foreach pin [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $macros] {
+      set midpoint [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+      set offset [expr {$midpoint - $mean}]
+      lappend offsets $offset
+      puts $clock_report [format "%-52s %9.1f %9.1f" [get_full_name $pin] $midpoint $offset]
+    }
+    puts $clock_report ""
+    add_line "%-34s %10.1f ps" "$clock macros to register mean, min" [tcl::mathfunc::min {*}$offsets]
+    add_line "%-34s %10.1f ps" "$clock macros to register mean, max" [tcl::mathfunc::max {*}$offsets]
+  }
+
   add_line "%-34s %10.1f ps" "$clock latency mean" $mean
   add_line "%-34s %10.1f ps" "$clock register skew" $spread
   add_line "%-34s %10.1f ps" "$clock latest late arrival" [lindex $rows end 0]
@@ -310,6 +325,50 @@ foreach side {setup hold} {
     add_line "%-34s %10.1f ps" "$clock $side skew with gates" $skew
   }
 }
+
+#------------------------------------------------------------------------------
+# Macro groups
+#------------------------------------------------------------------------------
+# Worst paths out of each group's macros, into their data pins, and into
+# the enables of the clock gates in their wrappers
+proc worst_slack {side args} {
+  set paths [sta::find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 {*}$args]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  return [ps [[lindex $paths 0] slack]]
+}
+
+set macro_report [open $prefix.macros.rpt w]
+puts $macro_report [format "%-10s %-10s %10s %10s" group path "setup ps" "hold ps"]
+foreach {group pattern} $macro_patterns {
+  set names [lsearch -all -inline -glob $macro_names $pattern]
+  if {[llength $names] == 0} {
+    error "no macros of the group $group ($pattern)"
+  }
+  set cells [get_cells $names]
+  set clock_pins [get_pins -of_objects $cells -filter is_clock]
+  set data_pins  [get_pins -of_objects $cells -filter "direction == input && !is_clock"]
+  set gate_pins  {}
+  foreach cell $cells {
+    set wrapper [file rootname [get_full_name $cell]]
+    lappend gate_pins {*}[get_pins -quiet $wrapper.u_clock_gate.u_icg/ENA]
+  }
+  foreach {label selection} [list from [list -from $clock_pins] to [list -to $data_pins] gate [list -to $gate_pins]] {
+    if {$label eq "gate" && [llength $gate_pins] == 0} {
+      puts $macro_report [format "%-10s %-10s %10s %10s" $group $label - -]
+      continue
+    }
+    set setup [worst_slack max {*}$selection]
+    set hold  [worst_slack min {*}$selection]
+    if {$setup eq "" || $hold eq ""} {
+      error "no $label paths of the macro group $group"
+    }
+    puts $macro_report [format "%-10s %-10s %10.1f %10.1f" $group $label $setup $hold]
+    add_line "%-34s %10.1f ps %8.1f ps" "macros $group $label, setup hold" $setup $hold
+  }
+}
+close $macro_report
 
 #------------------------------------------------------------------------------
 # Slew, capacitance and fanout
