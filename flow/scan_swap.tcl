@@ -96,9 +96,30 @@ foreach inst [$block getInsts] {
 #------------------------------------------------------------------------------
 # Gates that synthesis inferred have their test pin tied low. They take
 # scan_en like the RTL's own gates, so every chain shifts with its clock on.
+# A gate that clocks only SRAM macros keeps its test pin low, as the RTL
+# ties it, because the macros hold no scan flops and need no shift clock.
+proc clocks_only_macros {gate} {
+  set loads 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      return 0
+    }
+    incr loads
+  }
+  return [expr {$loads > 0}]
+}
+
 set gates_tied 0
+set macro_gates 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[clocks_only_macros $inst]} {
+    incr macro_gates
     continue
   }
   set test_pin [$inst findITerm SE]
@@ -132,7 +153,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-write_report scan_swap.rpt [format "Flops swapped     %6d\nQ-type, inverted  %6d\nSynchronizer, kept %5d\nGates on scan_en  %6d\nNot scanned       %6d\n%s" \
-  $swapped $inverted $skipped $gates_tied [llength $unscanned] [join $unscanned \n]]
+write_report scan_swap.rpt [format "Flops swapped     %6d\nQ-type, inverted  %6d\nSynchronizer, kept %5d\nGates on scan_en  %6d\nMacro gates       %6d\nNot scanned       %6d\n%s" \
+  $swapped $inverted $skipped $gates_tied $macro_gates [llength $unscanned] [join $unscanned \n]]
 
 save_stage 5_scan_swap
