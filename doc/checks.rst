@@ -30,6 +30,7 @@ Four-state outputs  ``check-xprop``           RTL                               
 Four-state outputs  ``check-xprop-netlist``   netlist                               no X or Z
 SRAM enables        ``check-sram-enables``    testbench runs on the netlist         see 3.6
 Power ratios        ``check-power``           DEF, SPEF, testbench runs             12%, 40%
+Macro clock gates   ``check-macro-gates``     RTL of the SRAM wrappers              exact
 =================== ========================= ===================================== ==========
 
 ``make checks`` runs them all. The limits stand once, at the top of
@@ -171,6 +172,33 @@ must give the activity of at least 95% of the pins, so that default
 activities never set a result. Power is taken at SS with the functional
 constraints and propagated clocks. The check writes a report for each
 workload, the ratios and a summary table, which the hand-off carries.
+
+3.8 Macro clock gates
+---------------------
+
+``check-macro-gates`` runs the harness ``tests/checks/ide_macro_gate_tb.sv``
+in the four-state simulator. Four 256x128 wrappers and two 64x256 wrappers
+sit on a branch clock behind a root gate whose enable is registered from
+``clk``, as in the slice, and the 128x64 register file wrapper sits on
+``clk``. Each wrapper is paired with a bare macro model on the same clock,
+driven by the same select, address and data. After a fill of every word,
+directed cases and 40,000 random cycles follow, with the root stopping and
+restarting while the selects go on changing. The directed cases are a read at
+the first branch edge after a stop (with a write select that comes and goes
+during the stop), reads of bank 0, 1 and 0 at consecutive edges, a write and
+a read of different banks in one cycle, and a write and a read of one
+register file word in one cycle and in consecutive cycles.
+
+In every cycle after a read, both the wrapper and the bare macro must give
+the word of a shadow memory. After an edge that left a macro deselected, the
+wrapper must still give its last word, and after an edge with only the
+register file's write port selected its read data is not judged. The harness
+also fails if the random part never reaches a read at the first edge after a
+stop, a return to a bank at the third consecutive edge, a write and a read of
+different banks in one cycle, or a same-cycle and a next-cycle read of a
+written register file word. ``MACRO_GATE_MUTANT=late_enable`` runs it with
+the gate's enable delayed by a cycle, which must fail. The run takes about a
+second.
 
 4. Results
 ==========

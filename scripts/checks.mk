@@ -5,7 +5,7 @@
 include tools/checks_tools.mk
 
 .PHONY: checks check-vt check-clock-gating check-clock-tree check-scan-shift check-xprop \
-  check-xprop-netlist check-sram-enables check-power
+  check-xprop-netlist check-sram-enables check-power check-macro-gates
 
 #------------------------------------------------------------------------------
 # Limits
@@ -45,7 +45,7 @@ results = grep -E '^(PASS|FAIL|FIGURE) |^[0-9]+ passed, [0-9]+ failed$$' $(1) ||
   test $$status -eq 0 && grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1) | tail -n 1 | grep -Eq '^[1-9][0-9]* passed, 0 failed$$'
 
 checks: check-vt check-clock-gating check-clock-tree check-scan-shift check-xprop check-xprop-netlist \
-  check-sram-enables check-power
+  check-sram-enables check-power check-macro-gates
 
 #------------------------------------------------------------------------------
 # Cells and clocks of the layout
@@ -158,3 +158,27 @@ check-xprop-netlist: $(CHECK_NETLIST)
 	  > $(XPROP_NETLIST_DIR)/netlist.f
 	@$(call four_state_sim,$(XPROP_NETLIST_DIR)/netlist.f,ide_xcheck_tb,$(XPROP_NETLIST_DIR)/netlist_sim.log); \
 	  $(call xprop_results,$(XPROP_NETLIST_DIR)/netlist_sim.log,$(XPROP_NETLIST_DIR)/netlist.log)
+
+#------------------------------------------------------------------------------
+# Macro clock gates
+#------------------------------------------------------------------------------
+# The SRAM wrappers with their gates against the bare macros, on a branch
+# clock that stops and restarts. MACRO_GATE_MUTANT=late_enable runs them
+# with the gate's enable delayed by a cycle, which must fail.
+MACRO_GATE_DIR    := $(BUILD)/checks/macro_gates
+MACRO_GATE_MUTANT ?=
+MACRO_GATE_RTL    := rtl/ide_sram_256x128.sv rtl/ide_sram_64x256.sv rtl/ide_regfile_128x64.sv
+MACRO_GATE_SOURCE := $(if $(MACRO_GATE_MUTANT),$(MACRO_GATE_DIR)/ide_clock_gate_$(MACRO_GATE_MUTANT).sv,rtl/ide_clock_gate.sv)
+
+$(MACRO_GATE_DIR)/ide_clock_gate_late_enable.sv: rtl/ide_clock_gate.sv
+	@mkdir -p $(MACRO_GATE_DIR)
+	@sed -e 's/^  ICGx2_ASAP7_75t_R u_icg (/  logic enable_late;\n  always_ff @(posedge clk) enable_late <= enable;\n\n&/' \
+	  -e 's/\.ENA  (enable)/.ENA  (enable_late)/' $< > $@
+	@test $$(grep -c enable_late $@) -eq 3 || { echo "macro gates: mutant of $< not made"; rm -f $@; exit 1; }
+
+check-macro-gates: $(MACRO_GATE_SOURCE)
+	@mkdir -p $(MACRO_GATE_DIR)
+	@printf '%s\n' $(SIM_MODELS) $(MACRO_GATE_SOURCE) $(MACRO_GATE_RTL) tests/checks/ide_macro_gate_tb.sv \
+	  > $(MACRO_GATE_DIR)/files.f
+	@$(call four_state_sim,$(MACRO_GATE_DIR)/files.f,ide_macro_gate_tb,$(MACRO_GATE_DIR)/sim.log); \
+	  $(call xprop_results,$(MACRO_GATE_DIR)/sim.log,$(MACRO_GATE_DIR)/macro_gates.log)
