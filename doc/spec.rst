@@ -342,7 +342,11 @@ The gate's enable is the same select that the macro takes (``ce_in``, or
 the edges at which the release 1.0 macro wrote or read. The edges that it
 removes are those at which the macro was deselected. The select path ends at
 the gate's enable pin as well as at the macro, and its setup is checked at
-both.
+both. The gate also adds its own delay in front of the macro clock pin. The
+tree must take that delay out above the gate, because the read path from a
+window bank is the worst setup path of run r10, and a later macro clock also
+takes hold margin from the macro inputs. The select then has that much less
+time to reach the gate than to reach the macro.
 
 ``pclk`` clocks the APB slave and its half of the handshake. In the ``scan``
 mode a clock mux behind a wrapper clocks the APB domain from ``clk``, so
@@ -387,9 +391,10 @@ with ``write_q`` and the egress's ``read_active``. These gates stay closed
 through the reset and until the first access after it, which opens its gate
 at its own edge.
 
-The window banks are the exception. The reset sets ``sweeping``, so their
-four gates open at every edge of the reset, at which the sweep writes zeros to
-set 0, and at the 256 edges of the clearing sweep after it. The lookup root
+The window banks are the exception. The reset sets ``sweeping`` at its
+first edge, so from the second edge on their four gates open at every edge of
+the reset, at which the sweep writes zeros to set 0, and at the 256 edges of
+the clearing sweep after it. The lookup root
 gate is forced on during the reset and woken by the sweep, so these edges
 reach the window gates.
 
@@ -437,9 +442,10 @@ Every flop except the reset and signal synchronizers is a scan flop. Sixteen
 chains are stitched by placement, balanced within 10%, and no chain ends on a
 synchronizer's first stage. The clock gates in front of flops pass the clock
 while ``scan_en`` is high. The macro gates do not, because their test input
-is tied low. In shift each macro clock follows the select decoded from
-the shifting flops, as the select did in release 1.0. The SRAMs are not
-scanned.
+is tied low. In shift a macro therefore sees an edge only where the select
+decoded from the shifting flops is high. In release 1.0 it saw every shift
+edge with that select at ``ce_in``, so it is written at the same edges in
+both releases. The SRAMs are not scanned.
 
 9. Floorplan and power grid
 ===========================
