@@ -304,3 +304,152 @@ it. The RTL stayed frozen for all of them.
        the tree is unchanged; a trial with fuller leaf clusters raised the
        latency and was not kept.
      - routed timing reports (r09, r10)
+
+4. Release 1.1 macro clock gates
+================================
+
+Release 1.1 puts a leaf clock gate in front of each of the eleven macros,
+enabled by the macro's select with its test input tied low (commits
+``576c530`` and ``bb75dd9``). The change was reviewed by working the cases
+below cycle by cycle through the specification, the SRAM wrappers, the units
+that use them and the gate cell's model. The table keeps each case with its
+severity, the fix or the reason for none, and the run that covers it. G rows
+are faults, K rows are checked cases that were found sound. Unless a row
+says otherwise, no port and no register that the design uses differs from
+release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 29 18
+
+   * - No.
+     - Failing or checked case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The placement's scan swap step connects the test pin of every clock
+       gate that is not on ``scan_en`` to ``scan_en``. In r10 it moved the
+       1,282 gates that synthesis had tied low (``Gates on scan_en 1282`` in
+       its report). The step makes no exception for the macro gates, whose
+       test input the RTL ties low, so in the layout every macro would see
+       every shift edge, against the test section of the specification and
+       the wrapper comments. The equivalence proof
+       holds ``scan_en`` low and does not see it.
+     - minor
+     - None in this review, which leaves the flow and the RTL as they are.
+       The swap step should leave a gate whose output clocks only macro
+       pins, found by query. Writes in shift are the same either way,
+       because a macro is written only where its select and write are high.
+     - not run (no release 1.1 layout). The macro gate check with the
+       gate's test input held high failed its three hold cases.
+   * - G2
+     - The gate adds about 47 ps (ICGx5) to 77 ps (ICGx2) at SS in front of
+       a macro clock pin of 25 fF alone, from the LVT Liberty tables at a
+       10 ps input slew, and more at the register file's two pins. Left in
+       the tree, it comes off the worst setup path
+       of r10 (57.4 ps, ``u_win_bank3`` read data to ``select_hit[3]``) and
+       off hold at the macro inputs (7.3 ps at FF, ``u_hold_bank0`` write
+       data). Taken out above the gate, it comes off the select path at the
+       gate, which had at least 192.3 ps at SS (``u_win_bank0`` ``ce_in``),
+       with a setup of 43 to 65 ps at the r10 leaf gates against the
+       macro's 50 ps. The specification named only the select side.
+     - moderate
+     - The clock section of the specification now says that the tree must
+       take the delay out above the gate. The tree is unchanged. In r10 it
+       already balanced registers behind two gates on average (mean
+       419.4 ps at SS) with macros behind none or one (400.6 to 421.7 ps).
+     - static timing of the r10 routed netlist at SS and FF. Release 1.1
+       layout and timing not run.
+   * - G3
+     - The test section said that in shift each macro clock follows the
+       select as in release 1.0. In release 1.0 the macro saw every shift
+       edge with the select at ``ce_in``.
+     - minor
+     - Test section corrected. The macro is written at the same shift edges
+       in both releases.
+     - reading of the release 1.0 wrappers
+   * - G4
+     - The reset section said that the window gates open at every edge of a
+       reset. At the first edge ``sweeping`` still holds its value from
+       before the reset, so the gates follow the selects formed before it.
+     - minor
+     - Reset section corrected to the second edge on.
+     - reading of the window RTL
+   * - K1
+     - A window read at the first lookup edge after the root gate was
+       stopped. The root enable is registered from ``clk`` and the stopped
+       root holds ``lookup_clk`` low, so the window gate's latch is
+       transparent for the whole stop and follows ``bank_enable``. At the
+       root's first edge the latch closes on the settled select and the
+       macro sees exactly that edge. While stopped the gate output is the
+       AND of a low clock and cannot pulse.
+     - checked
+     - none needed
+     - macro gate check (996 reads at a first edge, 10 passed, and 6 of 10
+       failed with the enable delayed by a cycle); ``idle``
+   * - K2
+     - Hold reads of bank 0, 1 and 0 at consecutive edges each open only
+       their own gate, and ``read_bank_q`` picks the bank read at the edge
+       before, so read data under ``read_data_valid`` is always fresh. A
+       lookup opens all four window gates and a table access one, and the
+       range check registers a result only after a lookup read. Unread ways
+       now hold their last word where release 1.0 gave an unknown, and the
+       registers that take them with every header (window owner bits, lookup
+       stage 3 record) are not used then.
+     - checked
+     - none needed
+     - macro gate check (33 returns to a bank at the third edge); port
+       comparison (K6)
+   * - K3
+     - A hold bank written and another read in one cycle open both gates,
+       and a read of the bank being written is not granted and retried.
+       The tracker's two ports share one gate that either opens. A write and
+       a read of one tag in one cycle return the old word, which the
+       tracker's bypass replaces, and a read in the next cycle returns the
+       new word. A write alone leaves the read data unknown, as in release
+       1.0, and nothing uses it.
+     - checked
+     - none needed
+     - macro gate check (4,261 split cycles, 3,472 same-cycle and 410
+       next-cycle reads); ``ordering``, ``posted_fill``
+   * - K4
+     - A core reset alone and in mid-traffic. At a unit's first reset edge a
+       select formed before can still clock its macro, as in release 1.0.
+       From the next edge the selects are low except the window sweep, whose
+       edges the forced lookup root passes. The first access after the sweep
+       opens its own gate.
+     - checked
+     - none needed
+     - ``reset_core``, ``reset_both``; four-state output check on the RTL
+       (12 passed); port comparison (K6)
+   * - K5
+     - Scan shift and the return to functional mode, as the RTL has it. In
+       shift a macro sees an edge only where its decoded select is high and
+       is written at the same edges as in release 1.0. Its read data differs
+       only after deselected edges, where it holds instead of going unknown,
+       and scan capture is not checked by the project. Contents after shift
+       are arbitrary in both releases, and the functional reset that must
+       follow sweeps the window banks. The layout differs (G1).
+     - checked
+     - none needed
+     - reasoning only. Scan-shift simulation of a release 1.1 netlist not
+       run.
+   * - K6
+     - The twelve testbench tests run in the four-state simulator with the
+       release 1.0 and release 1.1 wrappers. All 51 ports of the slice carry
+       the same values, unknowns included, in every test. Inside the slice
+       only the macro read data and values derived from it differ, in
+       cycles where no flag uses them.
+     - checked
+     - none needed
+     - port comparison of the twelve tests; testbench on the RTL, 12 of 12
+       pass
+
+Runs for this review were made on commit ``bb75dd9`` and, for timing, on the
+routed netlist and parasitics of r10. They are the testbench, the four-state
+output check on the RTL, the macro gate check with and without its mutant,
+the port comparison, and static timing queries at SS and FF. Synthesis,
+layout, equivalence, the scan-shift simulation, the power check and sign-off
+of release 1.1 were not run, so no timing or power figure of release 1.1
+exists yet.
