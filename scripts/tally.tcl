@@ -75,3 +75,38 @@ proc report_text {args} {
   with_output_to_variable text $args
   return $text
 }
+
+#------------------------------------------------------------------------------
+# Testbench runs and their dumps
+#------------------------------------------------------------------------------
+# Power window, test, seed and period of a run, from its log
+proc read_log {log_file} {
+  if {[catch {open $log_file} channel]} {
+    stop inputs "no run log $log_file"
+  }
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^FIGURE power_from_ns (\S+)$} $text -> from_ns]
+      || ![regexp -line {^FIGURE power_to_ns (\S+)$} $text -> to_ns]} {
+    stop inputs "$log_file gives no power window"
+  }
+  if {![regexp -line {^(test \S+, seed \S+, clk period \S+ ns)$} $text -> header]} {
+    stop inputs "$log_file does not name its test, seed and period"
+  }
+  return [list $from_ns $to_ns $header]
+}
+
+# Length of the dump's time step in ps
+proc step_ps {vcd_file} {
+  set channel [open $vcd_file]
+  set header ""
+  while {[gets $channel line] >= 0 && ![string match {*$enddefinitions*} $line]} {
+    append header " " $line
+  }
+  close $channel
+  set units {s 1e12 ms 1e9 us 1e6 ns 1e3 ps 1 fs 1e-3}
+  if {![regexp {\$timescale\s+(\d+)\s*(s|ms|us|ns|ps|fs)\s+\$end} $header -> count unit]} {
+    stop inputs "no timescale in $vcd_file"
+  }
+  return [expr {$count * [dict get $units $unit]}]
+}
