@@ -5,7 +5,7 @@
 include tools/checks_tools.mk
 
 .PHONY: checks check-vt check-clock-gating check-clock-tree check-scan-shift check-xprop \
-  check-xprop-netlist check-sram-enables check-power check-macro-gates
+  check-xprop-netlist check-sram-enables check-power check-macro-gates hold-cells
 
 #------------------------------------------------------------------------------
 # Limits
@@ -45,7 +45,7 @@ results = grep -E '^(PASS|FAIL|FIGURE) |^[0-9]+ passed, [0-9]+ failed$$' $(1) ||
   test $$status -eq 0 && grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1) | tail -n 1 | grep -Eq '^[1-9][0-9]* passed, 0 failed$$'
 
 checks: check-vt check-clock-gating check-clock-tree check-scan-shift check-xprop check-xprop-netlist \
-  check-sram-enables check-power check-macro-gates
+  check-sram-enables check-power check-macro-gates hold-cells
 
 #------------------------------------------------------------------------------
 # Cells and clocks of the layout
@@ -131,6 +131,33 @@ endif
 endif
 handoff: $(POWER_REPORTS)
 HANDOFF_FILES += $(POWER_REPORTS)
+
+#------------------------------------------------------------------------------
+# Hold repair cells
+#------------------------------------------------------------------------------
+# One session a mode and corner, set up as for the routed timing reports, and
+# the report from the four. Only the final layout has the parasitics of both
+# corners, so any other stage fails for want of them.
+HOLD_DIR    := $(CHECK_DIR)/hold_cells
+HOLD_LOG    := $(CHECK_DIR)/hold_cells.log
+HOLD_REPORT := $(CHECK_DIR)/hold_cells.rpt
+HOLD_SCENES := func_SS func_FF scan_SS scan_FF
+HOLD_SPEFS   = $(CHECK_SPEF) $(subst _SS.spef,_FF.spef,$(CHECK_SPEF))
+
+$(HOLD_REPORT): $(ACTIVITY_DIR)/passed $(CHECK_DEF) $(HOLD_SPEFS) $(SDC) $(SCAN_SDC) scripts/hold_cells.tcl \
+    scripts/hold_cells.py scripts/tally.tcl
+	@rm -rf $(HOLD_DIR) $@ && mkdir -p $(HOLD_DIR)
+	@$(foreach scene,$(HOLD_SCENES),\
+	  MODE=$(word 1,$(subst _, ,$(scene))) CORNER=$(word 2,$(subst _, ,$(scene))) DEF=$(CHECK_DEF) \
+	  MODE_SDC=$(if $(filter func_%,$(scene)),$(SDC),$(SCAN_SDC)) \
+	  SPEF=$(if $(CHECK_SPEF),$(subst _SS.spef,_$(word 2,$(subst _, ,$(scene))).spef,$(CHECK_SPEF))) \
+	  DATA_FILE=$(HOLD_DIR)/$(scene).tsv ACTIVITY_DIR=$(ACTIVITY_DIR) ACTIVITY_SCOPE=$(ACTIVITY_SCOPE) \
+	  $(call timing_session,scripts/hold_cells.tcl,$(HOLD_DIR)/$(scene).log);) true
+	@python3 scripts/hold_cells.py $(HOLD_DIR) --report $@ --design $(DESIGN) > $(HOLD_LOG) 2>&1 || { \
+	  grep -hE '^FAIL ' $(HOLD_DIR)/*.log $(HOLD_LOG) || tail -n 20 $(HOLD_LOG); exit 1; }
+
+hold-cells: $(HOLD_REPORT)
+	@status=0; $(call results,$(HOLD_LOG))
 
 #------------------------------------------------------------------------------
 # Four-state simulation
