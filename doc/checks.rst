@@ -31,6 +31,7 @@ Four-state outputs  ``check-xprop-netlist``   netlist                           
 SRAM enables        ``check-sram-enables``    testbench runs on the netlist         see 3.6
 Power ratios        ``check-power``           DEF, SPEF, testbench runs             12%, 40%
 Macro clock gates   ``check-macro-gates``     RTL of the SRAM wrappers              exact
+Hold repair cells   ``hold-cells``            DEF, SPEF, both SDC files, workload   none
 =================== ========================= ===================================== ==========
 
 ``make checks`` runs them all. The limits stand once, at the top of
@@ -42,9 +43,10 @@ Macro clock gates   ``check-macro-gates``     RTL of the SRAM wrappers          
 The checks read the final views by default. ``CHECK_STAGE=place`` points
 them at the placed design instead, for work before routing. Power is then
 taken with wires estimated from placement and ideal clocks, and the clock
-tree check fails because there is no tree. The chain list always comes from
-the placement stage, which stitches the chains. It must be the list of the
-placement that the final views were routed from: a later placement run
+tree check fails because there is no tree. The hold cell check needs the
+parasitics of both corners and fails there too. The chain list always comes
+from the placement stage, which stitches the chains. It must be the list of
+the placement that the final views were routed from: a later placement run
 changes the lengths, and the scan shift then fails on every chain whose
 length moved. The table gives the inputs.
 
@@ -200,6 +202,41 @@ written register file word. ``MACRO_GATE_MUTANT=late_enable`` runs it with
 the gate's enable delayed by a cycle, which must fail. The run takes about a
 second.
 
+3.9 Hold repair cells
+---------------------
+
+``hold_cells.tcl`` accounts for the buffers that the timing repair adds for
+hold, found by their names (``hold<N>`` at the top level). It fails when one
+of them is not a buffer or delay cell in Liberty, or when a chain of them
+cannot be followed. Hold cells joined through buffers and inverters form a
+chain, which is placed by the pins that it reaches: on a scan-shift hop when
+all are scan inputs (SI), on a functional path when all are data pins of
+flops, macro pins or output ports, and mixed or before logic otherwise. The
+script runs once for each mode at each corner, set up as the routed timing
+reports are, and the functional session at SS also reads the workload dump
+over its power window as the power check does. A chain is needed by a mode
+and corner when the hold slack at its worst end, less the delay that its
+cells add there, is below zero. The added delay is the sum of the cells'
+early delays, so the rule leaves out the change of load and slew that taking
+a chain out would bring. ``hold_cells.py`` then checks that the four sessions
+found the same chains and writes ``hold_cells.rpt``, whose sections are
+listed in the table. The check has no limit.
+
+======= ======================================================================
+Section Content
+======= ======================================================================
+1       chains and cells by place, and cells by master (HB1 to HB4, BUF)
+2       area of the LEF masters by place, and its share of the standard cells
+3       power at full load by place, and its share of standard-cell power
+4       cells needed by the scan mode only, the functional mode only, both or
+        neither, at SS, at FF and at either corner
+5       the 20 largest chains and the 20 largest on scan-shift hops, with
+        their delay, end, and clock arrivals and CRPR at FF in the scan mode
+6       capture less launch clock arrival (after CRPR) of the scan-shift hops
+        with and without hold cells, and whether the two share a clock gate
+7       every chain with its worst slack and added delay by mode and corner
+======= ======================================================================
+
 4. Results
 ==========
 
@@ -230,6 +267,32 @@ the event wake terms) failed quarter load at 46.47%, because its root gates
 stayed open for most of the window; the runs that followed are in the run
 record.
 
+The hold cell check was added after the release and was run with
+``make hold-cells`` on the routed layout, parasitics and workload dump of
+r10. The table gives its figures.
+
+============================== ==============================================
+Figure                         r10
+============================== ==============================================
+Hold cells                     12,117 in 9,516 chains
+On scan-shift hops             10,994 cells in 8,820 chains
+On functional paths            1,070 cells in 664 chains
+Mixed or before logic          53 cells in 32 chains
+Area                           733.5 um2, 4.02% of the standard cells
+Power at full load             0.279 mW, 1.24% of standard-cell power
+Needed at either corner        4,093 cells (3,959 by both modes)
+Needed by no mode and corner   8,024 cells, 4,206 of them within 5 ps
+============================== ==============================================
+
+Of the 24,342 scan-shift hops between registers, 8,829 carry hold cells, and
+8,823 of these join registers under different clock gates. Only 6 of the
+4,014 hops within one gate carry any. The hops with hold cells see a median
+of 19.1 ps from early launch to late capture clock after CRPR, against 7.8 ps
+for the others, because the chains are stitched by location across gates
+and the two clock paths share little. Nearly all scan-shift cells that are
+still needed are needed in the functional mode as well, where the SI pins
+are timed with the same tree.
+
 5. Not checked
 ==============
 
@@ -242,4 +305,6 @@ Addresses of enabled banks                 not visible at the macro pins
 Glitch power                               the dumps are zero-delay
 Power at corners other than SS             the targets are set at SS
 Scan capture                               only the shift path is simulated
+Hold with the unneeded chains removed      the need rule is an estimate, not timed without them
+Hold buffers of other repairs              HB cells without a hold name are only counted
 ========================================== ====================================================
