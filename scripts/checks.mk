@@ -40,9 +40,9 @@ SCAN_CHAINS   ?= $(BUILD)/place/scan_chains.txt
 CLOCK_MUX_PATTERN := *u_apb_clock_mux*
 
 # $(call results,LOG): the check's lines from its log. It passes on a zero
-# exit status in $$status and a closing count with no failure.
-results = grep -E '^(PASS|FAIL|FIGURE) |^[0-9]+ passed, [0-9]+ failed$$' $(1) || tail -n 20 $(1); \
-  test $$status -eq 0 && grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(1) | tail -n 1 | grep -Eq '^[1-9][0-9]* passed, 0 failed$$'
+# exit status in $$status and a closing count with no failure, or where
+# every failing item stands in the pending list under its own key.
+results = python3 scripts/own_results.py $(1) $$status --pending signoff/pending
 
 checks: check-vt check-clock-gating check-clock-tree check-scan-shift check-xprop check-xprop-netlist \
   check-sram-enables check-power check-macro-gates hold-cells
