@@ -337,12 +337,14 @@ release 1.0.
        the wrapper comments. The equivalence proof
        holds ``scan_en`` low and does not see it.
      - minor
-     - None in this review, which leaves the flow and the RTL as they are.
-       The swap step should leave a gate whose output clocks only macro
-       pins, found by query. Writes in shift are the same either way,
-       because a macro is written only where its select and write are high.
-     - not run (no release 1.1 layout). The macro gate check with the
-       gate's test input held high failed its three hold cases.
+     - The swap step now leaves a gate whose output reaches only macro
+       pins, found by query, with its test pin low as the RTL ties it, and
+       its report counts such gates. Writes in shift are the same either
+       way, because a macro is written only where its select and write are
+       high.
+     - scan swap report of r11 (``Gates on scan_en 1282``,
+       ``Macro gates 11``). The macro gate check with the gate's test input
+       held high failed its three hold cases.
    * - G2
      - The gate adds about 47 ps (ICGx5) to 77 ps (ICGx2) at SS in front of
        a macro clock pin of 25 fF alone, from the LVT Liberty tables at a
@@ -359,8 +361,10 @@ release 1.0.
        take the delay out above the gate. The tree is unchanged. In r10 it
        already balanced registers behind two gates on average (mean
        419.4 ps at SS) with macros behind none or one (400.6 to 421.7 ps).
-     - static timing of the r10 routed netlist at SS and FF. Release 1.1
-       layout and timing not run.
+     - static timing of the r10 routed netlist at SS and FF, and the
+       routed timing reports of r11, which give each macro's clock arrival
+       against the register mean and the worst paths of each macro group
+       at both corners (run record of r11).
    * - G3
      - The test section said that in shift each macro clock follows the
        select as in release 1.0. In release 1.0 the macro saw every shift

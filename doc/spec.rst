@@ -440,7 +440,9 @@ block.
 
 Every flop except the reset and signal synchronizers is a scan flop. Sixteen
 chains are stitched by placement, balanced within 10%, and no chain ends on a
-synchronizer's first stage. The clock gates in front of flops pass the clock
+synchronizer's first stage. Within a chain the flops of one clock net follow
+each other, because a shift hop between flops under different clock gates
+sees their skew and would need hold buffers. The clock gates in front of flops pass the clock
 while ``scan_en`` is high. The macro gates do not, because their test input
 is tied low. In shift a macro therefore sees an edge only where the select
 decoded from the shifting flops is high. In release 1.0 it saw every shift
