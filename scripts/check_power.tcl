@@ -203,18 +203,7 @@ set workloads {workload "full load" idle "idle" quarter "quarter load"}
 set cell_power [dict create]
 set macro_power [dict create]
 foreach {run title} $workloads {
-  set vcd_file [file join $activity_dir $run.vcd]
-  set log_file [file join $activity_dir $run.log]
-  lassign [read_log $log_file] from_ns to_ns header
-  if {![file readable $vcd_file]} {
-    stop inputs "no dump $vcd_file"
-  }
-  set step  [step_ps $vcd_file]
-  set begin [expr {round($from_ns * 1000 / $step)}]
-  set end   [expr {round($to_ns * 1000 / $step)}]
-  if {[catch {read_vcd -scope $scope -begin_time $begin -end_time $end $vcd_file} message]} {
-    stop activity "cannot read $vcd_file: $message"
-  }
+  lassign [read_window_dump $activity_dir $run $scope] from_ns to_ns header vcd_file
   lassign [annotation] annotated pins
   set annotated_pct [expr {100.0 * $annotated / $pins}]
   check [expr {$annotated_pct >= $least_annotated}] activity.$run \

@@ -470,17 +470,7 @@ if {$mode eq "func" && $corner eq "SS"} {
   # Workload dump
   set activity_dir [require_env ACTIVITY_DIR]
   set scope        [require_env ACTIVITY_SCOPE]
-  set vcd_file [file join $activity_dir workload.vcd]
-  lassign [read_log [file join $activity_dir workload.log]] from_ns to_ns header
-  if {![file readable $vcd_file]} {
-    stop inputs "no dump $vcd_file"
-  }
-  set step  [step_ps $vcd_file]
-  set begin [expr {round($from_ns * 1000 / $step)}]
-  set end   [expr {round($to_ns * 1000 / $step)}]
-  if {[catch {read_vcd -scope $scope -begin_time $begin -end_time $end $vcd_file} message]} {
-    stop activity "cannot read $vcd_file: $message"
-  }
+  lassign [read_window_dump $activity_dir workload $scope] from_ns to_ns header vcd_file
 
   # A hold cell whose output takes a default activity would be priced on a guess
   set guessed {}

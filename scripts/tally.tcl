@@ -110,3 +110,20 @@ proc step_ps {vcd_file} {
   }
   return [expr {$count * [dict get $units $unit]}]
 }
+
+# Reads the power window of one test run's dump into the timer, and returns
+# {from_ns to_ns header vcd_file}
+proc read_window_dump {activity_dir run scope} {
+  set vcd_file [file join $activity_dir $run.vcd]
+  lassign [read_log [file join $activity_dir $run.log]] from_ns to_ns header
+  if {![file readable $vcd_file]} {
+    stop inputs "no dump $vcd_file"
+  }
+  set step  [step_ps $vcd_file]
+  set begin [expr {round($from_ns * 1000 / $step)}]
+  set end   [expr {round($to_ns * 1000 / $step)}]
+  if {[catch {read_vcd -scope $scope -begin_time $begin -end_time $end $vcd_file} message]} {
+    stop activity "cannot read $vcd_file: $message"
+  }
+  return [list $from_ns $to_ns $header $vcd_file]
+}
