@@ -5,16 +5,16 @@ ide_slice,bench_offered_beat_pct,25
 ide_slice,bench_power_from_ns,20028.2
 ide_slice,bench_power_to_ns,24208.2
 ide_slice,bench_throughput_pct,100
-ide_slice,cell_area_um2,18259
+ide_slice,cell_area_um2,17648.2
 ide_slice,core_area_um2,50960
 ide_slice,die_area_um2,52970.9
-ide_slice,excepted_endpoints,468
+ide_slice,excepted_endpoints,208
 ide_slice,exceptions,10
-ide_slice,hold_slack_ns,0.005638
+ide_slice,hold_slack_ns,0.002159
 ide_slice,max_delays_ns,0.943
 ide_slice,period_ns,0.943
-ide_slice,power_mw,100.688
-ide_slice,setup_slack_ns,0.060916
-ide_slice,synth_cells,91856
-ide_slice,timed_endpoints,105294
-ide_slice,wire_length_um,1.06324e+06
+ide_slice,power_mw,72.8567
+ide_slice,setup_slack_ns,0.042048
+ide_slice,synth_cells,91805
+ide_slice,timed_endpoints,105316
+ide_slice,wire_length_um,1.08007e+06
