@@ -269,8 +269,12 @@ After global placement, the scan flops are cut into sixteen vertical stripes
 of equal count from west to east, one chain each. A chain runs up the west
 half of its stripe and down the east half, so that it starts and ends near
 its pins on the south edge. Falling-edge flops, if any, go last in their
-chain, so no lockup latch is needed. The chains differ by at most one flop
-(1,862 to 1,863 in the run). Each flop's QN drives the next flop's SI, so the
+chain, so no lockup latch is needed. Within a stripe the flops of one clock
+net follow each other, the groups in the order of their mean place along the
+stripe, because a shift hop between flops under different clock gates sees
+their skew and needs hold buffers. Kept together, the chains of r11 carry
+1,514 hold cells on their hops against 10,994 in r10, whose chains ran by
+place alone. The chains differ by at most one flop (1,522 to 1,523 in r11). Each flop's QN drives the next flop's SI, so the
 shifted data inverts at every flop, and the last QN drives ``scan_out[i]``
 through a buffer that replaces the tie-off of the RTL.
 
@@ -374,7 +378,10 @@ of the chain file with a line removed or a stray line added failed
 That buffer feeds the five root gates, the ungated registers and the macros
 through their own subtrees. Each root gate drives a tree of its unit, whose
 leaves are the leaf gates and the registers gated at the root alone, and each
-leaf gate drives a tree of its own registers. A register behind both levels
+leaf gate drives a tree of its own registers. Since release 1.1 each macro
+has a leaf gate of its own in its wrapper, behind its branch's root gate
+(the tracker's behind none), and the tree builder balances the gate against
+the registers like any other leaf gate. A register behind both levels
 therefore sits at the end of three nets in series, each with its own root
 buffer and distribution.
 
@@ -507,18 +514,25 @@ the setting was not kept.
 
 Port budgets and the top-level tree use the register latency midway between
 early and late arrival, and skew here is the spread of those midpoints. The
-table gives both from the routed timing reports of the r09 layout and of the
-r10 layout, which is the same netlist and flow on the 3:2 die.
+table gives both from the routed timing reports of the r09 layout, of the
+r10 layout, which is the same netlist and flow on the 3:2 die, and of the
+r11 layout of release 1.1.
 
-============================= ========== ========== ========== ==========
-Figure                        r09 SS     r09 FF     r10 SS     r10 FF
-============================= ========== ========== ========== ==========
-``clk`` register latency      378.1 ps   215.4 ps   391.8 ps   221.9 ps
-``clk`` register skew         39.4 ps    34.0 ps    63.0 ps    45.6 ps
-``clk`` latest late arrival   419.8 ps   248.6 ps   450.3 ps   264.4 ps
-``pclk`` register latency     165.1 ps   96.1 ps    187.7 ps   108.7 ps
-``pclk`` register skew        10.7 ps    6.1 ps     19.1 ps    10.7 ps
-============================= ========== ========== ========== ==========
+============================= ======== ======== ======== ======== ======== ========
+Figure                        r09 SS   r09 FF   r10 SS   r10 FF   r11 SS   r11 FF
+============================= ======== ======== ======== ======== ======== ========
+``clk`` register latency      378.1 ps 215.4 ps 391.8 ps 221.9 ps 423.3 ps 245.1 ps
+``clk`` register skew         39.4 ps  34.0 ps  63.0 ps  45.6 ps  51.6 ps  40.5 ps
+``clk`` latest late arrival   419.8 ps 248.6 ps 450.3 ps 264.4 ps 472.9 ps 280.4 ps
+``pclk`` register latency     165.1 ps 96.1 ps  187.7 ps 108.7 ps 229.6 ps 134.8 ps
+``pclk`` register skew        10.7 ps  6.1 ps   19.1 ps  10.7 ps  18.0 ps  13.5 ps
+============================= ======== ======== ======== ======== ======== ========
+
+The r11 tree is one buffer level deeper again on the mean register path
+(eight against seven), with 51 ps more buffer delay at SS and 27 ps less
+from the port to the root buffer. Its settings are those of r10, and the
+cause was not traced. The r11 macros arrive 31 to 2 ps before the register
+mean at SS, as the run record of r11 tabulates.
 
 The r10 tree came out one buffer level deeper on average than r09's (seven
 against six on the mean register path), with the same settings, so its mean

@@ -25,8 +25,10 @@ File                           Contents
 ``ide_slice_power_*.rpt``      power of the three workloads and the ratios
 ============================== ==================================================
 
-Figures below come from run r10, the release run, unless another run is
-named.
+Figures below come from run r11, the release run of release 1.1, unless
+another run is named. Release 1.1 changes nothing at the boundary: the pins,
+outline, modes and constraints are those of release 1.0, and the macro
+clock gates and the new scan order are inside the block.
 
 2. Outline and placement
 ========================
@@ -97,17 +99,22 @@ The top must deliver ``clk`` to the block's clock pin with its own insertion
 delay and balance the block's latency against the neighbours' registers.
 The table gives the latency at the registers, midway between early and late
 arrival, and the spread of arrivals across the registers, from the routed
-timing reports of run r10. The latencies include the port entry from the pin to the
-root buffer (38.4 ps at SS, 20.9 ps at FF), which contains the constraints'
+timing reports of run r11. The latencies include the port entry from the pin to the
+root buffer (11.0 ps at SS, 5.7 ps at FF), which contains the constraints'
 BUFx4 driver standing for the top's. The floorplan document's clock section
 breaks the latency down by stage.
 
 ======== ============ ============ ============ ============
 Clock    Latency SS   Skew SS      Latency FF   Skew FF
 ======== ============ ============ ============ ============
-clk      391.8 ps     63.0 ps      221.9 ps     45.6 ps
-pclk     187.7 ps     19.1 ps      108.7 ps     10.7 ps
+clk      423.3 ps     51.6 ps      245.1 ps     40.5 ps
+pclk     229.6 ps     18.0 ps      134.8 ps     13.5 ps
 ======== ============ ============ ============ ============
+
+The ``clk`` latency is 31.5 ps longer at SS than in release 1.0 (391.8 ps
+in r10) and 23.2 ps longer at FF. The tree has one buffer level more on the
+mean register path, with the same settings, and the top must balance
+against the new figures, which the timing views carry.
 
 4.3 Timing views
 ----------------
@@ -125,10 +132,13 @@ and ``scan_en`` carry no arcs, so scan is timed at the top with the
 not in the models.
 
 The SRAMs have typical-corner timing views only, used at both corners with a
-10% derate, so every path through an SRAM is an estimate. The worst setup
-path of r10 at SS starts at a window bank (+57.4 ps in the routed timing
-report), so the block's setup figure is itself an estimate. In r09 no port's
-worst path started or ended at an SRAM; r10 was not examined for that.
+10% derate, so every path through an SRAM is an estimate. In r10 the worst
+setup path at SS started at a window bank (+57.4 ps). In r11 the worst path
+out of a window bank has +52.7 ps, and the worst setup endpoint is the output
+``fab_bready`` (+31.3 ps in the routed timing report), so the block's setup
+figure at its ports does not rest on an SRAM. The views are written from the
+r11 layout, so they hold its insertion delay. Their form and arcs are those
+of release 1.0.
 
 5. Resets
 =========
@@ -169,11 +179,12 @@ Power and ground come from the bump array over the block at a 48 um pitch,
 VDD and VSS in a checkerboard, each bump on a 16 um pad on M9 (*IDE slice
 pin order*, section 2, gives the centres). M8 and M9 carry power only. The
 specification holds the static drop at 1.25 times full-load power to 3% per
-rail, which sign-off checks as 2.4% at full load. The sign-off run of r10
-gives 1.27% (7.99 mV) on VDD and 1.37% (8.62 mV) on VSS at full load with
-ideal supplies at the bumps. Scaled to 1.25 times full load that is 1.58%
-and 1.71%, which leaves 1.42% on VDD and 1.29% on VSS of the 3% to the
-top's own drop, since the drops add.
+rail, which sign-off checks as 2.4% at full load. The sign-off run of r11
+gives 0.95% (5.99 mV) on VDD and 0.99% (6.21 mV) on VSS at full load with
+ideal supplies at the bumps. Scaled to 1.25 times full load that is 1.19%
+and 1.24%, which leaves 1.81% on VDD and 1.76% on VSS of the 3% to the
+top's own drop, since the drops add. Release 1.0 (r10) gave 1.27% and 1.37%
+at its higher power.
 
 7. Power by workload
 ====================
@@ -197,101 +208,106 @@ the totals below do the same. The row "by enables" weights each macro's figure
 by the share of the window in which it is enabled, counting the register file
 as enabled when either port is. The macro Liberty models charge a fixed energy
 on every clock edge and nothing for a read or write, so all macro figures are
-estimates.
+estimates. Since release 1.1 a clock gate in each SRAM wrapper passes only the
+edges at which its macro is selected, so the Liberty figure follows the
+enables, and in idle only the macros' leakage is left.
 
 7.1 Full load
 -------------
 
 The table compares the power check with the whole sign-off run, both on the
-r10 layout and in the same window (20028.2 to 24208.2 ns of the workload
-test, seed 1, 0.943 ns clock).
+r11 layout and in the same window (20028.2 to 24208.2 ns of the workload
+test, seed 1, 0.943 ns clock), and gives the power check on r10 beside them.
 
-================================ ============ =============
-Group                            Check (mW)   Sign-off (mW)
-================================ ============ =============
-Clock network                    4.288        4.222
-Sequential cells                 6.308        6.254
-Combinational cells              11.951       11.838
-Standard cells                   22.547       22.313
-Macros, Liberty                  36.152       36.375
-Macros, specified, all selected  42.000       42.000
-Total                            100.698      100.688
-Macros, specified, by enables    9.764
-================================ ============ =============
+================================ ============ ============= ============
+Group                            Check (mW)   Sign-off (mW) r10 (mW)
+================================ ============ ============= ============
+Clock network                    4.381        4.319         4.288
+Sequential cells                 6.486        6.412         6.308
+Combinational cells              11.765       11.492        11.951
+Standard cells                   22.632       22.223        22.547
+Macros, Liberty                  8.647        8.634         36.152
+Macros, specified, all selected  42.000       42.000        42.000
+Total                            73.280       72.857        100.698
+Macros, specified, by enables    9.764                      9.764
+================================ ============ ============= ============
 
-Sign-off reports 100.7 mW in all, of which 22.3 mW is standard cells
-(clock, sequential and combinational groups as above), and 78.4 mW the
-macros, which is their Liberty power and the specified 42 mW together. The
-sign-off Liberty figure above is that macro total less the specified 42 mW.
-The two tools use the same test, seed, window and corner, and agree within
-0.01% on the total. Standard-cell power differs by 1.0% (0.23 mW). The tools take
-the activity differently (a dump of the power check's own run against
-sign-off's toggle count of its own run), read different parasitics (the
-router's SS extraction against sign-off's own) and different constraints (the
-functional SDC with propagated clocks against port loads and drivers alone).
-Which of these accounts for the 0.23 mW has not been measured. In r09 the
-same comparison gave 22.687 against 22.435 mW.
+Sign-off reports 72.9 mW in all, of which 22.2 mW is standard cells (clock,
+sequential and combinational groups as above), and 50.6 mW the macros, which
+is their Liberty power and the specified 42 mW together. The sign-off
+Liberty figure above is that macro total less the specified 42 mW. The two
+tools use the same test, seed, window and corner, and agree within 0.6% on
+the total. Standard-cell power differs by 1.8% (0.41 mW), against 1.0% in
+r10. The tools take the activity differently (a dump of the power check's
+own run against sign-off's toggle count of its own run), read different
+parasitics (the router's SS extraction against sign-off's own) and
+different constraints (the functional SDC with propagated clocks against
+port loads and drivers alone). Which of these accounts for the difference
+has not been measured.
 
 7.2 Idle
 --------
 
-The table gives idle power from the power check on the r10 layout, in the
-window 7838.2 to 11613.6 ns of the idle test. Sign-off measures the full-load
-workload only.
+The table gives idle power from the power check on the r11 layout, in the
+window 7838.2 to 11613.6 ns of the idle test, with r10 beside it. Sign-off
+measures the full-load workload only.
 
-================================ ============
-Group                            Check (mW)
-================================ ============
-Clock network                    0.804
-Sequential cells                 0.366
-Combinational cells              1.180
-Standard cells                   2.349
-Macros, Liberty                  7.123
-Macros, specified, all selected  42.000
-Total                            51.473
-Macros, specified, by enables    1.100
-================================ ============
+================================ ============ ============
+Group                            r11 (mW)     r10 (mW)
+================================ ============ ============
+Clock network                    0.894        0.804
+Sequential cells                 0.361        0.366
+Combinational cells              0.975        1.180
+Standard cells                   2.231        2.349
+Macros, Liberty                  1.418        7.123
+Macros, specified, all selected  42.000       42.000
+Total                            45.649       51.473
+Macros, specified, by enables    1.100        1.100
+================================ ============ ============
 
-Leakage at SS, 100 C is 1.064 mW of the 2.349 mW of standard-cell power. No
-macro is enabled in the window, so the specified macro power by enables is the
-deselected figure of all eleven.
+No macro is enabled in the window, so the specified macro power by enables
+is the deselected figure of all eleven, and the macros' Liberty power is
+their leakage alone (128.9 uW each). Release 1.1 aimed at 0.5 mW of macro
+Liberty power in idle, which lies below that leakage, so the target is
+missed and stands in the pending list.
 
 7.3 Quarter load
 ----------------
 
-The table gives quarter-load power from the power check on the r10 layout, in
-the window 1778.2 to 7442.0 ns of the quarter test.
+The table gives quarter-load power from the power check on the r11 layout,
+in the window 1778.2 to 7442.0 ns of the quarter test, with r10 beside it.
 
-================================ ============
-Group                            Check (mW)
-================================ ============
-Clock network                    2.532
-Sequential cells                 2.028
-Combinational cells              3.917
-Standard cells                   8.477
-Macros, Liberty                  33.895
-Macros, specified, all selected  42.000
-Total                            84.372
-Macros, specified, by enables    3.248
-================================ ============
+================================ ============ ============
+Group                            r11 (mW)     r10 (mW)
+================================ ============ ============
+Clock network                    2.552        2.532
+Sequential cells                 2.059        2.028
+Combinational cells              3.670        3.917
+Standard cells                   8.281        8.477
+Macros, Liberty                  3.189        33.895
+Macros, specified, all selected  42.000       42.000
+Total                            53.470       84.372
+Macros, specified, by enables    3.248        3.248
+================================ ============ ============
 
 7.4 Ratios
 ----------
 
 The specification's idle and quarter-load limits apply to standard-cell power,
 which counts the clock network, sequential and combinational cells and no
-macro. The table gives the ratios of the power check on the r10 layout.
+macro. The table gives the ratios of the power check on the r11 layout, and
+the macro Liberty power that release 1.1 limits at part load.
 
-============== ==================== =========== ===========
-Workload       Standard cells (mW)  Ratio (%)   Limit (%)
-============== ==================== =========== ===========
-Full load      22.547               100.00
-Idle           2.349                10.42       12
-Quarter load   8.477                37.60       40
-============== ==================== =========== ===========
+============== ==================== =========== =========== ============ ==========
+Workload       Standard cells (mW)  Ratio (%)   Limit (%)   Macros (mW)  Limit (mW)
+============== ==================== =========== =========== ============ ==========
+Full load      22.632               100.00                  8.647
+Idle           2.231                9.86        12          1.418        0.5
+Quarter load   8.281                36.59       40          3.189        6
+============== ==================== =========== =========== ============ ==========
 
-Taken over sign-off's full-load standard-cell power of 22.313 mW instead, the
-ratios are 10.53% and 37.99%. Run r09 gave 10.79% and 37.59% in the power
+Taken over sign-off's full-load standard-cell power of 22.223 mW instead, the
+ratios are 10.04% and 37.26%. Run r10 gave 10.42% and 37.60% in the power
 check.
 
 8. Scan
@@ -305,7 +321,7 @@ interface.
 Item                 Value
 ==================== ===========================================================
 Chains               16, ``scan_in[i]`` to ``scan_out[i]``, on the south edge
-Length               1,522 to 1,523 flops (run r10)
+Length               1,522 to 1,523 flops (run r11)
 Shift clock          ``clk`` at up to 100 MHz, every flop on the core tree
 ``test_mode``        1 in shift and capture, 0 in operation
 ``scan_en``          1 in shift, 0 in capture and in operation
@@ -314,8 +330,12 @@ Chain polarity       the scan flops give only QN, so a chain may invert data
 ==================== ===========================================================
 
 In the ``scan`` mode the APB domain is clocked from ``clk`` through the test
-clock mux, so no chain crosses a clock. Clock gates pass the clock while
-``scan_en`` is high. The SRAMs are not scanned.
+clock mux, so no chain crosses a clock. The clock gates in front of flops
+pass the clock while ``scan_en`` is high. The macro gates keep their test
+input low, so in shift a macro is clocked only where its select, decoded
+from the shifting flops, is high. The SRAMs are not scanned. Within a chain
+the flops of one clock net follow each other, which keeps the shift hops
+short of skew and of hold buffers.
 
 9. Neighbours
 =============
