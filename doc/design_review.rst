@@ -380,6 +380,19 @@ release 1.0.
      - minor
      - Reset section corrected to the second edge on.
      - reading of the window RTL
+   * - G5
+     - Found while the specification was written, by reading the RTL, and
+       present since release 1.0. The ingress and the tracker accept on
+       their own ready signals, not on the port's ready, which the core
+       reset masks. In the one or two cycles between ``rst_n`` asserting
+       and the reset reaching them, a beat or read record that the port did
+       not accept can enter, and the reset then clears it. With the macro
+       gates it can cause one more macro access at the first reset edge.
+     - minor
+     - None. The port accepts nothing in that window, and what entered is
+       cleared before any output can see it.
+     - not run as a directed case; whether the mid-traffic resets of the
+       testbench reach these cycles was not examined
    * - K1
      - A window read at the first lookup edge after the root gate was
        stopped. The root enable is registered from ``clk`` and the stopped
