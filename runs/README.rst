@@ -123,6 +123,36 @@ record is the file named in the first column.
      - 380
      - 0 (sign-off deck, 111 windows)
      - 18,254
+   * - r11_release_1_1, trial ``gates``
+     - release 1.1 RTL (gated SRAM wrappers)
+     - final views, flow timer
+     - 115,805
+     - +32.1
+     - 0
+     - +9.3 (FF)
+     - 589
+     - 0 (router)
+     - 18,205
+   * - r11_release_1_1, trial ``stitch``
+     - release 1.1 RTL
+     - final views, flow timer
+     - 106,856
+     - +36.8
+     - 0
+     - +8.5 (FF)
+     - 569
+     - 0 (router)
+     - 17,671
+   * - r11_release_1_1
+     - release 1.1 RTL
+     - clean rebuild, whole sign-off
+     - 106,791
+     - +38.6 (sign-off +42.0)
+     - 0
+     - +4.3 (FF), +2.2 in sign-off
+     - 396
+     - 0 (sign-off deck, 111 windows)
+     - 17,643
 
 Area for a placed run is the standard-cell area after global placement, and
 for a synthesis run the synthesis estimate. Overflow is the global router's
