@@ -1,9 +1,121 @@
-=====================
-IDE slice release 1.0
-=====================
+==================
+IDE slice releases
+==================
 
-1. Release
-==========
+1. Releases
+===========
+
+Release 1.1 of ``ide_slice`` is release 1.0 with a clock gate in front of
+every SRAM macro and scan chains that keep each clock net's flops together,
+laid out on the same die and signed off from a clean checkout. Release 1.0
+stays buildable from its run commit ``385d770``. The table identifies both.
+
+======================= ====================================== ======================================
+Item                    1.1                                    1.0
+======================= ====================================== ======================================
+RTL                     1.0 with the gated SRAM wrappers       frozen at commit ``d19d600``
+                        (commit ``576c530``)
+Release run             r11, from commit ``be64b19``,          r10, from commit ``385d770``
+                        clean checkout, empty build folder
+Outline                 die 281.880 x 187.920 um               the same
+Sign-off                SIGNOFF PASS, 28 checks passed         SIGNOFF PASS, 28 checks passed
+Release bars            SIGNOFF PASS, 29 checks passed         SIGNOFF PASS, 29 checks passed
+Own checks              all passed, the idle macro power       all passed
+                        pending
+======================= ====================================== ======================================
+
+2. Release 1.1
+==============
+
+2.1 Changes
+-----------
+
+The table lists what changed from release 1.0 and what it gained.
+
+================================== ==========================================================
+Change                             Effect
+================================== ==========================================================
+Leaf clock gate in each SRAM       a macro sees a clock edge only in a cycle that reads or
+wrapper, enabled by its select     writes it, so macro Liberty power fell from 36.2 to
+                                   8.647 mW at full load and from 33.9 to
+                                   3.189 mW at quarter load
+Scan chains keep each clock net's  hold repair cells fell from 12,117 to 2,897, 10,994 to
+flops together                     1,514 of them on scan-shift hops
+Scan swap leaves the macro gates'  in shift a macro is clocked only where its select is high,
+test pins low                      as the RTL and the specification give it
+Own checks                         macro Liberty power at part load, the hold repair cells,
+                                   and a harness of the gated wrappers
+Routed timing reports              each macro's clock arrival against the register mean, and
+                                   the worst paths of each macro group
+================================== ==========================================================
+
+2.2 Targets
+-----------
+
+The table gives the targets of release 1.1 with the figures of r11 beside
+those of r10. Every target of release 1.0 stands as before.
+
+================================ ============ ============ ============ ================
+Figure                           Target       r10          r11          Measured by
+================================ ============ ============ ============ ================
+Power on the workload            80 mW        100.7 mW     72.9 mW      sign-off goal
+Macro Liberty power, idle        0.5 mW       7.12 mW      1.418 mW     own power check
+Macro Liberty power, quarter     6 mW         33.9 mW      3.189 mW     own power check
+Idle standard-cell ratio         12%          10.42%       9.86%        own power check
+Quarter-load standard-cell ratio 40%          37.60%       36.59%       own power check
+================================ ============ ============ ============ ================
+
+The idle macro power is missed. All of the 1.418 mW is the leakage that
+the macros' Liberty views give (128.9 uW for each of the eleven macros),
+and the gates left no clock or switching power. No clock or enable can
+lower leakage, and the kit has no power switch cell and the macros no sleep
+pin, so the item stands in ``signoff/pending`` with its figure.
+
+2.3 Release run
+---------------
+
+The release run was made in a fresh clone of commit ``be64b19`` with an
+empty build folder, with the commands below one after the other. The table
+gives each with its result and wall time.
+
+============================= ==================================== ==============
+Command                       Result                               Time
+============================= ==================================== ==============
+``make signoff``              synthesis to GDS, hand-off timing    112 min
+with ``SIGNOFF_RECORD``       and power reports, SIGNOFF PASS
+set to ``--record``           (28 checks), own checks passed but
+                              the pending idle macro power,
+                              figures recorded
+``make handoff``              hand-off folder written again from   under 1 min
+                              the built views and reports
+``signoff run`` with          SIGNOFF PASS, 29 checks passed,      82 min
+``--release``, 4 jobs, its    record check against the figures
+own output folder             just written
+============================= ==================================== ==============
+
+The commits after ``be64b19`` change documents, run records and excerpts,
+and one refactor of the own checks' dump reader. ``make checks`` was run
+again on the r11 layout from the release commit and gave the same result
+lines. The run record is r11 (run table and record in ``runs/``), and its
+figures are recorded in ``runs/signoff.csv``.
+
+2.4 Open in 1.1
+---------------
+
+- The idle macro power target (0.5 mW) is missed at 1.418 mW, the macros'
+  Liberty leakage, and stands in ``signoff/pending``.
+- By the hold cell check's rule, 2,091 of the 2,897 hold cells are needed
+  by no mode and corner on the routed parasitics. No run removed them, and
+  hold at FF is +2.2 ps in sign-off.
+- The clock tree of r11 is one buffer level deeper on the mean register
+  path than r10's with the same settings (0.42 ns latency at SS in
+  sign-off), and the cause was not traced.
+- The items open in 1.0 (section 3.3) stay open, but the worst setup path
+  no longer starts at an SRAM, and global routing leaves 396 tracks of
+  overflow, which the detailed router clears.
+
+3. Release 1.0
+==============
 
 Release 1.0 of ``ide_slice`` is the frozen RTL laid out on the 3:2 die and
 signed off from a clean checkout. The table identifies it.
@@ -26,8 +138,8 @@ Release bars            SIGNOFF PASS, 29 checks passed, the record check
 Own checks              all passed
 ======================= ======================================================
 
-2. Release run
-==============
+3.1 Release run
+---------------
 
 The release run was made in a fresh clone of commit ``385d770`` with the
 commands below, one after the other. The table gives each with its result
@@ -51,7 +163,48 @@ recorded in ``runs/signoff.csv``, and the check lines, own checks, timing
 summaries and power tables are committed in ``runs/`` as excerpts of the
 run.
 
-3. Hand-off folder
+3.2 Closed in 1.0
+-----------------
+
+Every target of the specification is met on r10. The table gives the main
+figures; the README gives the full list.
+
+================================ ============================================
+Figure                           r10
+================================ ============================================
+Setup at SS                      +60.9 ps (sign-off)
+Hold at FF and SS                +5.6 ps and +17.4 ps (sign-off)
+Static drop                      1.27% VDD, 1.37% VSS at full load
+DRC                              0 on the drawn windows
+Mutants                          27 of 30 and 17 of 20
+Coverage                         99.5% of lines, 96.7% of branches
+Power on the workload            100.7 mW (sign-off)
+Idle and quarter-load ratios     10.42% and 37.60% (limits 12% and 40%)
+SLVT share, gated flops          5.03%, 98.92%
+================================ ============================================
+
+3.3 Open in 1.0
+---------------
+
+Nothing was on the pending list. The items below were known and stayed open.
+
+- Mutant survivors 1, 18, 20, 91, 94 and 99 are answered in the testbench
+  plan by a proof (94), by reasoning that was not proved (1, 91, 99), or by
+  a simulation that was not run (18, 20).
+- The start-across-verdict sweep does not catch any one of the start's drop
+  mechanisms removed alone, and the scoreboard does not model a read still
+  open at a start.
+- SRAM paths rest on typical-only timing views, and SRAM power on the
+  specified figures and Liberty, so both are estimates.
+- The DRC deck ran on 111 of the die's 551 windows, and LVS traced metal
+  and vias to the cells' pins without device extraction, since the kit has
+  no LVS deck.
+- The clock tree of r10 is one buffer level deeper than r09's with the same
+  settings, and global routing leaves 380 tracks of overflow that the
+  detailed router clears.
+- No mirrored or rotated placement of the block was built or checked.
+
+4. Hand-off folder
 ==================
 
 ``make handoff`` writes ``build/ide_slice/handoff/`` with a SHA-256 list of
@@ -81,44 +234,3 @@ File                                         Contents
 The pin order for the top level is committed in ``doc/pin_order.rst``,
 generated from the layout, and ``make signoff`` stops while it differs from
 the layout, as it does for the bump feed points.
-
-4. Closed
-=========
-
-Every target of the specification is met on r10. The table gives the main
-figures; the README gives the full list.
-
-================================ ============================================
-Figure                           r10
-================================ ============================================
-Setup at SS                      +60.9 ps (sign-off)
-Hold at FF and SS                +5.6 ps and +17.4 ps (sign-off)
-Static drop                      1.27% VDD, 1.37% VSS at full load
-DRC                              0 on the drawn windows
-Mutants                          27 of 30 and 17 of 20
-Coverage                         99.5% of lines, 96.7% of branches
-Power on the workload            100.7 mW (sign-off)
-Idle and quarter-load ratios     10.42% and 37.60% (limits 12% and 40%)
-SLVT share, gated flops          5.03%, 98.92%
-================================ ============================================
-
-5. Open
-=======
-
-Nothing is on the pending list. The items below are known and stay open.
-
-- Mutant survivors 1, 18, 20, 91, 94 and 99 are answered in the testbench
-  plan by a proof (94), by reasoning that was not proved (1, 91, 99), or by
-  a simulation that was not run (18, 20).
-- The start-across-verdict sweep does not catch any one of the start's drop
-  mechanisms removed alone, and the scoreboard does not model a read still
-  open at a start.
-- SRAM paths rest on typical-only timing views, and SRAM power on the
-  specified figures and Liberty, so both are estimates.
-- The DRC deck ran on 111 of the die's 551 windows, and LVS traced metal
-  and vias to the cells' pins without device extraction, since the kit has
-  no LVS deck.
-- The clock tree of r10 is one buffer level deeper than r09's with the same
-  settings, and global routing leaves 380 tracks of overflow that the
-  detailed router clears.
-- No mirrored or rotated placement of the block was built or checked.
