@@ -18,9 +18,14 @@ together. Run r11 built commit `be64b19` from a clean clone with an empty
 build folder: `make signoff SIGNOFF_RECORD=--record` ended **SIGNOFF PASS**
 (28 checks passed, the rest not applicable) in 112 minutes, and every one of
 the project's own checks passed but one, the idle macro power of release
-1.1, which stands in `signoff/pending` (below). The release bars run on the same layout (`signoff run --release`, its own output folder, 82 minutes) also ended **SIGNOFF PASS**, with 29 checks passed, the record check among them. The commits after `be64b19` change documents, run records and one refactor of the own checks, which gave the same results when run again on the r11 layout. `doc/release.rst`
-gives both releases and what is open. Every figure below is from r11 unless
-another run is named; release 1.0 stays buildable from commit `385d770`.
+1.1, which stands in `signoff/pending` (below). The release bars run on the
+same layout (`signoff run --release`, its own output folder, 82 minutes)
+also ended **SIGNOFF PASS**, with 29 checks passed, the record check among
+them. The commits after `be64b19` change documents, run records and one
+refactor of the own checks, which gave the same results when run again on
+the r11 layout. `doc/release.rst` gives both releases and what is open.
+Every figure below is from r11 unless another run is named; release 1.0
+stays buildable from commit `385d770`.
 
 ## Outline
 
