@@ -20,7 +20,7 @@ FINAL_VIEWS := $(FINAL_DEF) $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).lef 
   $(CORNERS:%=$(FINAL_DIR)/$(DESIGN)_%.lib) $(CORNERS:%=$(FINAL_DIR)/$(DESIGN)_%.spef) \
   $(MODES:%=$(FINAL_DIR)/$(DESIGN)_%.sdc)
 
-.PHONY: cts route eco final gds handoff timing-reports layout-picture doc-picture
+.PHONY: cts route eco final gds handoff-folder timing-reports layout-picture doc-picture
 
 # $(call check_results,STAGE,FILES)
 check_results = @for result in $(2); do \
@@ -145,7 +145,7 @@ $(TIMING_REPORTS) &: $(TIMING_DIR)/inputs.sha256
 #------------------------------------------------------------------------------
 HANDOFF_FILES := $(FINAL_GDS) $(FINAL_VIEWS)
 
-handoff: $(HANDOFF_FILES) $(TIMING_REPORTS)
+handoff-folder: $(HANDOFF_FILES) $(TIMING_REPORTS)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/timing
 	cp $(HANDOFF_FILES) $(HANDOFF_DIR)/

@@ -124,12 +124,12 @@ check-power: $(POWER_REPORTS)
 	@status=0; $(call results,$(POWER_LOG))
 
 # The hand-off carries the routed design's power reports
-ifneq ($(filter handoff signoff,$(MAKECMDGOALS)),)
+ifneq ($(filter handoff handoff-folder signoff,$(MAKECMDGOALS)),)
 ifneq ($(CHECK_STAGE),final)
 $(error the hand-off takes the power of the final layout, not of CHECK_STAGE=$(CHECK_STAGE))
 endif
 endif
-handoff: $(POWER_REPORTS)
+handoff-folder: $(POWER_REPORTS)
 HANDOFF_FILES += $(POWER_REPORTS)
 
 #------------------------------------------------------------------------------
