@@ -185,7 +185,11 @@ From the second ``clk`` edge after ``rst_n`` falls until it rises (outputs
 may also fall earlier, without a clock edge, once the reset is asserted),
 ``pcie_tready``, ``pcie_rreq_ready``, ``aes_tx_valid``, ``fab_awvalid``,
 ``fab_wvalid`` and ``fab_bready`` are low. ``fab_bready`` rises when the
-clearing below ends and stays high until the next reset.
+clearing below ends and stays high until the next reset. The slice takes a
+transfer only in a cycle in which its port shows both valid and ready high,
+so nothing that a port did not accept enters the slice once ``rst_n`` has
+fallen, and an output beat counts as sent only where the port showed it
+(release 1.2).
 Cancels are ignored. APB registers of the core (all but ``ID`` and
 ``STATUS``) answer with ``apb_pslverr`` and have no effect.
 

@@ -398,6 +398,42 @@ the clearing sweep after it. The lookup root
 gate is forced on during the reset and woken by the sweep, so these edges
 reach the window gates.
 
+6.5 Port handshakes in reset
+----------------------------
+
+The core reset is asserted at the synchronizer's output as soon as ``rst_n``
+falls, but it reaches a unit's flops only through the registered tree, one
+to three ``clk`` edges later. The top level therefore masks the six
+handshake outputs of the core's ports with the synchronizer's output, and
+``fab_bready`` also with the core's ready level during the clearing. Every
+unit takes the same mask into its own side of the handshake, so that a unit
+takes only what its port accepted. The table gives where each mask acts.
+
+=================== ========= ==============================================
+Port handshake      Unit      Accept in the unit
+=================== ========= ==============================================
+``pcie_tready``     ingress   ``pcie_tvalid``, its ready register and the
+                              mask
+``pcie_rreq_ready`` tracker   ``pcie_rreq_valid``, its ready register and
+                              the mask
+``fab_bready``      egress    ``fab_bvalid``, its ready register, the mask
+                              and ``core_ready``
+``aes_tx_valid``    AES port  its valid register and ``aes_tx_ready`` with
+                              the mask
+``fab_awvalid``     egress    its valid register and ``fab_awready`` with
+                              the mask
+``fab_wvalid``      egress    its valid register and ``fab_wready`` with the
+                              mask
+=================== ========= ==============================================
+
+Releases 1.0 and 1.1 let each unit accept on its own handshake alone, so in
+the cycles between ``rst_n`` falling and the reset reaching the unit a beat,
+read record or response that the port never accepted could enter, and an
+output beat that the port never showed counted as sent. The reset then
+cleared it, but a macro access could start at the first edge. Release 1.2
+adds the masks to the units as an ECO on the routed 1.1 layout (IDE slice
+releases, section 2).
+
 7. Power
 ========
 
