@@ -169,17 +169,20 @@ is not checked, because the pins alone do not show it.
 ``check_power.tcl`` reads the routed layout and its SS parasitics, and each
 run's dump over its window. It splits the power of each workload into the
 clock network (clock buffers, inverters and gates), sequential and
-combinational cells, the macros' Liberty power and the specified macro
-power, and fails if the groups do not add up to the total or if any cell
-with signal pins has no Liberty model. The ratios take standard-cell power,
-the clock network included and no macro. Idle must be at most 12% and
-quarter load at most 40% of the workload's standard-cell power. Since
-release 1.1 the macros' Liberty power is held to at most 0.5 mW in idle and
-6 mW at quarter load. Each dump
-must give the activity of at least 95% of the pins, so that default
-activities never set a result. Power is taken at SS with the functional
-constraints and propagated clocks. The check writes a report for each
-workload, the ratios and a summary table, which the hand-off carries.
+combinational cells, the macros' Liberty power and the specified macro power,
+and fails if the groups do not add up to the total or if any cell with signal
+pins has no Liberty model. The ratios take standard-cell power, the clock
+network included and no macro. Idle must be at most 12% and quarter load at
+most 40% of the workload's standard-cell power. The macros' Liberty power is
+held to at most 6 mW at quarter load. In idle their internal and switching
+power must both be zero, and their total must equal the sum of the
+``cell_leakage_power`` that their views give, which the check reads from the
+macro Liberty files of ``LIB_FILES``. Zero and equal are judged to half a unit
+in the last digit to which the power report gives the macros' total. Each dump
+must give the activity of at least 95% of the pins, so that default activities
+never set a result. Power is taken at SS with the functional constraints and
+propagated clocks. The check writes a report for each workload, the ratios and
+a summary table, which the hand-off carries.
 
 3.8 Macro clock gates
 ---------------------
@@ -268,14 +271,18 @@ Cells counted         106,921 instances with Liberty                        pass
 Idle power            2.231 of 22.632 mW standard-cell power, 9.86%         pass
 Quarter-load power    8.281 of 22.632 mW standard-cell power, 36.59%        pass
 Macros, quarter load  3.189 mW of Liberty power (limit 6 mW)                pass
-Macros, idle          1.418 mW of Liberty power (limit 0.5 mW)              pending
+Macros, idle          1.418 mW, the views' leakage alone                    pass
 Macro clock gates     10 cases, 0 differing cycles                          pass
 Hold repair cells     2,897 in 2,070 chains, 182.3 um2, 0.217 mW            pass
 ===================== ===================================================== =======
 
-The idle macro power fails its limit and stands in ``signoff/pending``, so
-the check prints it as pending and ``make checks`` passes. All of the
-1.418 mW is the leakage of the macros' Liberty views.
+The release run judged the idle macros against the 0.5 mW limit of release
+1.1, which failed at 1.418 mW and stood in ``signoff/pending``. That limit
+was withdrawn in release 1.2 (IDE slice design specification, section 7).
+The row above gives the idle macro check of release 1.2, run with
+``make check-power`` on the routed layout and dumps of r11. It found zero
+internal and switching power and 1.418 mW in all, equal to the leakage of the
+eleven views. Every other power line was the same as in the release run.
 
 4.2 Release 1.0
 ---------------

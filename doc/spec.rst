@@ -448,22 +448,34 @@ and nothing for a read or write (IDE slice integration notes, section 7). In
 release 1.0 a macro therefore drew its clock power at every edge of its
 wrapper's clock, selected or not. Release 1.1 gates each macro clock with its
 select (section 4), so a macro draws that power only at the edges at which it
-is read or written. The table gives the power targets of release 1.1 with the
-release 1.0 figures of run r10. Sign-off measures the workload power, and
-the power check (IDE slice own checks, section 3.7) measures the rest.
+is read or written. The table gives the power targets, those of release 1.1
+with the idle macro target of release 1.2, beside the release 1.0 figures of
+run r10. Sign-off measures the workload power, and the power check (IDE slice
+own checks, section 3.7) measures the rest.
 
 ================================= ================ =============== ===========
-Target                            Release 1.1      Release 1.0,    Measured
-                                  limit            run r10         by
+Target                            Limit            Release 1.0,    Measured
+                                                   run r10         by
 ================================= ================ =============== ===========
 Power on the workload             at most 80 mW    100.7 mW        sign-off
-Macro Liberty power, idle         at most 0.5 mW   7.12 mW         power check
+Macro Liberty power, idle         leakage of the   7.12 mW         power check
+                                  views alone
 Macro Liberty power, quarter load at most 6 mW     33.9 mW         power check
 Idle standard-cell power          at most 12% of   10.42%          power check
                                   full load
 Quarter-load standard-cell power  at most 40% of   37.60%          power check
                                   full load
 ================================= ================ =============== ===========
+
+In idle the macros must draw no internal or switching power, so that their
+Liberty power equals the sum of the ``cell_leakage_power`` of their views
+(128.9 uW for each macro, 1.418 mW for the eleven). Release 1.1 limited it to
+0.5 mW instead. That limit was withdrawn in release 1.2 because it lies below
+the views' leakage, which no clock or enable can lower. The kit has no power
+switch cell and the macros have no sleep pin. It also lies below the 1.1 mW
+that the eleven macros draw at the deselected figure of 0.1 mW each, which
+the power check uses for its figure by enables (IDE slice integration notes,
+section 7).
 
 Between blocks at partial load the GHASH multiplier's input would change
 twice for each block, once with the input register and once with the

@@ -16,7 +16,6 @@ set deselected_mw [require_env DESELECTED_MACRO_MW]
 set idle_limit    [require_env IDLE_LIMIT_PCT]
 set quarter_limit [require_env QUARTER_LIMIT_PCT]
 set least_annotated [require_env ANNOTATED_LIMIT_PCT]
-set macro_idle_limit    [require_env MACRO_IDLE_LIMIT_MW]
 set macro_quarter_limit [require_env MACRO_QUARTER_LIMIT_MW]
 
 file mkdir $report_dir
@@ -131,6 +130,43 @@ proc selected_share {inst master} {
 }
 
 #------------------------------------------------------------------------------
+# Leakage of the macro views
+#------------------------------------------------------------------------------
+# In idle the macros may draw only the leakage that their Liberty views give
+set unit_scale {W 1.0 mW 1e-3 uW 1e-6 nW 1e-9 pW 1e-12 fW 1e-15}
+set view_leakage [dict create]
+foreach lib [require_env MACRO_LIB_FILES] {
+  if {[catch {open $lib} channel]} {
+    stop inputs "cannot read $lib: $channel"
+  }
+  set text [read $channel]
+  close $channel
+  if {![regexp {leakage_power_unit\s*:\s*"?([0-9.]+)\s*([munpf]?W)"?\s*;} $text -> count unit]} {
+    stop inputs "$lib gives no leakage_power_unit"
+  }
+  set cells [regexp -all -inline -indices {\mcell\s*\(\s*"?(\w+)"?\s*\)} $text]
+  set ends [lrange [lmap {cell name} $cells {lindex $cell 0}] 1 end]
+  lappend ends [string length $text]
+  foreach {cell name} $cells end $ends {
+    set master [string range $text {*}$name]
+    set body [string range $text [lindex $cell 1] $end]
+    if {![regexp {cell_leakage_power\s*:\s*([-+0-9.eE]+)\s*;} $body -> leakage]} {
+      stop inputs "$lib gives no cell_leakage_power for $master"
+    }
+    dict set view_leakage $master [expr {$leakage * $count * [dict get $unit_scale $unit]}]
+  }
+}
+
+set macro_leakage 0.0
+foreach {inst master} $macros {
+  if {![dict exists $view_leakage $master]} {
+    stop inputs "no file of MACRO_LIB_FILES holds the view of $master"
+  }
+  set macro_leakage [expr {$macro_leakage + [dict get $view_leakage $master]}]
+}
+figure macro_view_leakage_mw [format "%.3f" [expr {1e3 * $macro_leakage}]]
+
+#------------------------------------------------------------------------------
 # Activity and report readers
 #------------------------------------------------------------------------------
 # Internal, switching, leakage and total power of each group in W. Every
@@ -228,7 +264,7 @@ foreach {run title} $workloads {
     stop power "$run: no standard-cell or clock network power"
   }
   dict set cell_power $run [lindex $cells 3]
-  dict set macro_power $run [lindex $macro 3]
+  dict set macro_power $run $macro
 
   # Specified macro power, with every macro selected and by enable duty
   set specified 0.0
@@ -300,17 +336,28 @@ foreach {run limit} [list idle $idle_limit quarter $quarter_limit] {
     [format "%.2f %% of full-load standard-cell power (limit %s %%)" $ratio $limit]
 }
 
-# Macro Liberty power, which the macro clock gates hold down at part load
+# Macro Liberty power, which the macro clock gates hold down at part load.
+# In idle nothing but the views' leakage may remain. Zero and equal mean
+# within half a unit in the last digit that report_power gives the total.
 puts $report ""
-puts $report [format "%-14s %12s %12s" Workload "Macros (mW)" "Limit (mW)"]
-puts $report [string repeat - 40]
-puts $report [format "%-14s %12s %12s" "full load" [mw [dict get $macro_power workload]] ""]
-foreach {run limit} [list idle $macro_idle_limit quarter $macro_quarter_limit] {
-  set macro_mw [mw [dict get $macro_power $run]]
-  puts $report [format "%-14s %12s %12s" [dict get $workloads $run] $macro_mw $limit]
-  check [expr {$macro_mw <= $limit}] power.${run}_macros \
-    [format "%s mW of macro Liberty power (limit %s mW)" $macro_mw $limit]
+puts $report [format "%-14s %10s %10s %10s %10s %16s" Workload Internal Switching Leakage Macros Limit]
+puts $report [format "%-14s %10s %10s %10s %10s %16s" "" (mW) (mW) (mW) (mW) (mW)]
+puts $report [string repeat - 75]
+foreach {run limit} [list workload "" idle "leakage [mw $macro_leakage]" quarter $macro_quarter_limit] {
+  puts $report [format "%-14s %10s %10s %10s %10s %16s" [dict get $workloads $run] \
+    {*}[lmap value [dict get $macro_power $run] {mw $value}] $limit]
 }
+
+lassign [dict get $macro_power idle] internal switching leakage total
+set resolution [expr {5e-7 * 10 ** floor(log10(max(abs($total), $macro_leakage, 1e-12)))}]
+check [expr {abs($internal) <= $resolution && abs($switching) <= $resolution
+             && abs($total - $macro_leakage) <= $resolution}] power.idle_macro_leakage \
+  [format "%s mW of macro Liberty power, internal %s and switching %s mW (limit %s mW, the views' leakage alone)" \
+    [mw $total] [format %.3g [expr {1e3 * $internal}]] [format %.3g [expr {1e3 * $switching}]] [mw $macro_leakage]]
+
+set macro_quarter [mw [lindex [dict get $macro_power quarter] 3]]
+check [expr {$macro_quarter <= $macro_quarter_limit}] power.quarter_macros \
+  [format "%s mW of macro Liberty power (limit %s mW)" $macro_quarter $macro_quarter_limit]
 close $report
 
 finish

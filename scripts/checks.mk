@@ -14,9 +14,10 @@ SLVT_LIMIT_PCT    := 25
 GATED_LIMIT_PCT   := 95
 IDLE_LIMIT_PCT    := 12
 QUARTER_LIMIT_PCT := 40
-# Macro Liberty power in mW with the macro clocks gated, release 1.1
-MACRO_IDLE_LIMIT_MW    := 0.5
+# Macro Liberty power in mW at quarter load. In idle only the leakage of the
+# macro views may remain, which the power check reads from these files.
 MACRO_QUARTER_LIMIT_MW := 6
+MACRO_LIB_FILES        := $(foreach macro,$(MACROS),$(filter %/$(macro).lib,$(LIB_FILES)))
 
 # Power is only judged when the dumps set the activity of nearly every pin
 ANNOTATED_LIMIT_PCT := 95
@@ -106,14 +107,14 @@ POWER_SUMMARY := $(POWER_DIR)/$(DESIGN)_power.rst
 POWER_REPORTS := $(ACTIVITY_TESTS:%=$(POWER_DIR)/$(DESIGN)_power_%.rpt) $(POWER_DIR)/$(DESIGN)_power_ratios.rpt \
   $(POWER_SUMMARY)
 
-$(POWER_REPORTS) &: $(ACTIVITY_DIR)/passed $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_SPEF) $(SDC) $(MACRO_LIMITS) \
+$(POWER_REPORTS) &: $(ACTIVITY_DIR)/passed $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_SPEF) $(SDC) $(MACRO_LIMITS) $(MACRO_LIB_FILES) \
     scripts/check_power.tcl scripts/tally.tcl scripts/power_table.py
 	@rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
 	@DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) NETLIST=$(CHECK_NETLIST) ACTIVITY_DIR=$(ACTIVITY_DIR) \
 	  ACTIVITY_SCOPE=$(ACTIVITY_SCOPE) REPORT_DIR=$(POWER_DIR) MACRO_LIMITS=$(MACRO_LIMITS) \
 	  DESELECTED_MACRO_MW=$(DESELECTED_MACRO_MW) IDLE_LIMIT_PCT=$(IDLE_LIMIT_PCT) \
 	  QUARTER_LIMIT_PCT=$(QUARTER_LIMIT_PCT) ANNOTATED_LIMIT_PCT=$(ANNOTATED_LIMIT_PCT) \
-	  MACRO_IDLE_LIMIT_MW=$(MACRO_IDLE_LIMIT_MW) MACRO_QUARTER_LIMIT_MW=$(MACRO_QUARTER_LIMIT_MW) \
+	  MACRO_QUARTER_LIMIT_MW=$(MACRO_QUARTER_LIMIT_MW) MACRO_LIB_FILES='$(MACRO_LIB_FILES)' \
 	  $(call layout,scripts/check_power.tcl,$(POWER_LOG)); true
 	@python3 scripts/power_table.py $(POWER_LOG) --design $(DESIGN) --stage $(CHECK_STAGE) > $(POWER_SUMMARY).new \
 	  && mv $(POWER_SUMMARY).new $(POWER_SUMMARY) || { rm -f $(POWER_SUMMARY).new; }

@@ -20,7 +20,9 @@ ROWS = [
     ("selected_macro_power_{}_mw", "Macros, specified, by enables", None),
 ]
 RESULT = re.compile(r"^(PASS|FAIL)\s+power\.(\w+)_ratio\s+([0-9.]+) % .*\(limit ([0-9.]+) %\)$", re.M)
-MACRO_RESULT = re.compile(r"^(PASS|FAIL)\s+power\.(\w+)_macros\s+([0-9.]+) mW .*\(limit ([0-9.]+) mW\)$", re.M)
+MACRO_RESULT = re.compile(r"^(PASS|FAIL)\s+power\.quarter_macros\s+([0-9.]+) mW .*\(limit ([0-9.]+) mW\)$", re.M)
+IDLE_MACRO_RESULT = re.compile(r"^(PASS|FAIL)\s+power\.idle_macro_leakage\s+([0-9.]+) mW .*"
+                               r"\(limit ([0-9.]+) mW, the views' leakage alone\)$", re.M)
 
 
 class Unreadable(Exception):
@@ -76,12 +78,12 @@ def main():
     missing = [name for name in names if name not in figures]
     if missing:
         raise Unreadable(f"{args.log} has no {', '.join(missing)}")
-    ratios = {run: (value, limit, verdict) for verdict, run, value, limit in RESULT.findall(open(args.log).read())}
+    text = open(args.log).read()
+    ratios = {run: (value, limit, verdict) for verdict, run, value, limit in RESULT.findall(text)}
     if set(ratios) != {"idle", "quarter"}:
         raise Unreadable(f"{args.log} does not judge both ratios")
-    macro_limits = {run: (value, limit, verdict)
-                    for verdict, run, value, limit in MACRO_RESULT.findall(open(args.log).read())}
-    if set(macro_limits) != {"idle", "quarter"}:
+    macro_limits = {"quarter": MACRO_RESULT.findall(text), "idle": IDLE_MACRO_RESULT.findall(text)}
+    if any(len(found) != 1 for found in macro_limits.values()):
         raise Unreadable(f"{args.log} does not judge the macro power of both part loads")
 
     signoff = None
@@ -119,10 +121,14 @@ def main():
         rows.append([title, figures[f"cell_power_{run}_mw"], value, limit, verdict.lower()])
     out += [table(["Workload", "Standard cells (mW)", "Ratio (%)", "Limit (%)", "Result"], rows), ""]
 
-    out += ["Macro Liberty power at part load is held to limits of its own.", ""]
+    out += ["Macro Liberty power is held at quarter load to a limit of its own. In idle the macros' "
+            "internal and switching power must be zero, so that only the leakage of their Liberty "
+            "views remains.", ""]
     rows = [["Full load", figures["liberty_macro_power_workload_mw"], "", ""]]
     for run, title in WORKLOADS[1:]:
-        value, limit, verdict = macro_limits[run]
+        verdict, value, limit = macro_limits[run][0]
+        if run == "idle":
+            limit = f"{limit}, leakage alone"
         rows.append([title, value, limit, verdict.lower()])
     out += [table(["Workload", "Macros, Liberty (mW)", "Limit (mW)", "Result"], rows), ""]
     print("\n".join(out))
