@@ -20,7 +20,11 @@ FUNC_ECO_CONFIG  := signoff/$(FUNC_ECO_NAME).toml
 # from building that stage anew.
 FUNC_ECO_MAKE := $(MAKE) --no-print-directory -o $(FUNC_ECO_DB) BUILD=$(FUNC_ECO_BUILD) \
   DESIGN_JSON=$(FUNC_ECO_JSON) SCAN_CHAINS=$(PLACE_DIR)/scan_chains.txt \
-  BUMP_REPORT=$(FLOORPLAN_DIR)/reports/bumps.rpt THREADS=$(THREADS)
+  BUMP_REPORT=$(FLOORPLAN_DIR)/reports/bumps.rpt THREADS=$(THREADS) FUNC_ECO_INNER=1
+
+# Inside that call the ECO's folder is the build folder, and the rules below
+# would name the same files as the 1.1 ECO stage's
+ifndef FUNC_ECO_INNER
 
 .PHONY: eco-sources eco-synth eco-layout eco-views eco-checks eco-function-checks eco-picture
 
@@ -87,3 +91,5 @@ eco-function-checks: $(FUNC_ECO_JSON)
 	$(SIGNOFF) run $(FUNC_ECO_CONFIG) -j $(THREADS) --only $(CI_CHECKS) --out $(FUNC_ECO_FUNCTION_DIR) \
 	  > $(FUNC_ECO_FUNCTION_DIR).log 2>&1 || { tail -n 60 $(FUNC_ECO_FUNCTION_DIR).log; exit 1; }
 	@grep -E '^(SIGNOFF|  *(pass|fail|FAIL|open))' $(FUNC_ECO_FUNCTION_DIR).log | tail -n 20
+
+endif
