@@ -470,3 +470,162 @@ the port comparison, and static timing queries at SS and FF. Synthesis,
 layout, equivalence, the scan-shift simulation, the power check and sign-off
 of release 1.1 were not run, so no timing or power figure of release 1.1
 exists yet.
+
+5. Release 1.2 handshake ECO
+============================
+
+Release 1.2 fixes finding G5 by an ECO on the routed 1.1 layout. The RTL
+change is a patch that gives the ingress, the tracker and the egress's
+response register the top level's reset mask in their accepts, and gives the
+AES port and the egress's address and data channels their readies masked as
+their valids are (IDE slice design specification, section 6.5). The layout
+change adds the same gates to the routed netlist by query. The patch, the ECO
+script and the sign-off configuration's frozen table were reviewed by working
+the reset cases of every port that the top level masks through them, cycle by
+cycle. The table keeps the faults found (H rows) and the cases found sound
+(L rows), in the same form as section 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 29 18
+
+   * - No.
+     - Failing or checked case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A cancel sampled at one of the first four ``clk`` edges after
+       ``rst_n`` rises is dropped without a log entry, because the top level
+       masks ``pcie_rreq_cancel`` with the reset tree's front stage, which
+       rises at the fourth edge. A cancel of an unrecorded tag at edges 1 to
+       4 left ``ERROR_COUNT`` at 0, and at edges 5 to 7 it counted 1. The
+       interface said that a cancel is taken in every cycle outside reset.
+       Release 1.1 behaves the same.
+     - minor
+     - Interface corrected: cancels are taken from the sixth edge after
+       ``rst_n`` rises at the latest, and are ignored before, when the
+       slice holds no record. The RTL is unchanged.
+     - a simulation of the patched RTL with a cancel at each of the first
+       seven edges, made for the review and not kept in the repository
+   * - H2
+     - A key table write whose APB transfer ``rst_n`` cuts ends with
+       ``apb_pslverr`` but stays written. With the macro write made and
+       ``rst_n`` falling 1, 5 or 10 cycles later, the entry read back the
+       written word after the reset, because the key table is not cleared.
+       The interface said that core accesses in reset have no effect and
+       gave the outcome of a cut write only for ``presetn``.
+     - minor
+     - Interface: a core write cut by ``rst_n`` may or may not take effect,
+       even where it ends with ``apb_pslverr``.
+     - the same review simulation
+   * - H3
+     - The fabric section said that ``fab_bready`` is always high outside
+       reset. It stays low through the clearing after ``rst_n`` rises (260
+       edges in the review's simulation) and rises with the core's ready
+       level, as the reset section says.
+     - minor
+     - Fabric section corrected.
+     - the same review simulation
+   * - H4
+     - The first frozen table's reason said that the ECO only adds gates,
+       but the script removes 30 filler cells to seat its nine cells, and
+       the table had no goals on the ECO's figures.
+     - minor
+     - The reason names the filler sites, and goals bound cells added (9),
+       removed (0), moved (0) and nets rerouted (24, for the plan's 21 and
+       three neighbours). The frozen check counts no filler as a cell.
+     - frozen and goals checks of the ECO's sign-off
+   * - H5
+     - The mask falls asynchronously with ``rst_n`` and now enters unit
+       next-state logic and six clock gate enables. A flop or a gate's
+       latch whose edge meets the fall can go metastable, and a unit and its
+       port can disagree at that one edge, because the mask reaches them
+       through different gates.
+     - minor
+     - None. Every flop and gate that the mask reaches is reset at most
+       three edges later, and none writes state that outlives the reset.
+       The same holds in 1.1 for the port outputs.
+     - reasoning only; no simulation with delays was run
+   * - H6
+     - The gates lengthen the paths from ``fab_awready`` and
+       ``fab_wready`` into the egress's clock gates, from 40.6 and 38.8 ps of
+       setup at SS to 16.3 and 18.2 ps in the ECO's own timing, and the
+       clock-to-output of the masked data ports rises by up to 35 ps at SS
+       in the timing views.
+     - minor
+     - The three input gates are SLVT, and a buffer takes each mask that
+       would run more than 30 um. The ports keep their budgets.
+     - routed timing reports and sign-off timing of the ECO (run record of
+       r12)
+   * - L1
+     - ``rst_n`` falling 10, 470 and 930 ps after a ``clk`` edge with
+       ``pcie_tvalid`` or ``pcie_rreq_valid`` and the unit's ready register
+       high. The 1.1 RTL took a beat and a record at the first two edges
+       (G5), and the patched RTL took none.
+     - checked
+     - none needed
+     - the review simulation; the directed case of the testbench
+   * - L2
+     - The AES, address and data channels with a beat held (valid high,
+       ready low) when ``rst_n`` falls, and the ready rising in the window.
+       The unit's transfer is the valid register, the ready and the mask,
+       the same function as the port's, so the beat is held by the unit and
+       never shown by the port.
+     - checked
+     - none needed
+     - reading of the patched RTL; the directed case of the testbench
+   * - L3
+     - The response channel through the reset and the clearing. The
+       egress's ``b_taken`` and ``b_error`` use the same four terms as
+       ``fab_bready``, are low through the clearing, and rise at the same
+       edge as the port.
+     - checked
+     - none needed
+     - the review simulation
+   * - L4
+     - The first cycles after ``rst_n`` rises, the end of the clearing, and
+       a cancel taken as ``rst_n`` falls. Every ready and valid is low, the
+       units stay in reset until the fourth edge, ``pcie_tready`` rises one
+       edge after ``core_ready`` with the ingress's accept equal to the
+       port's, and a cancel captured at the first or second falling edge is
+       cleared at the third, before it is decided.
+     - checked
+     - none needed
+     - the review simulation
+   * - L5
+     - Ports that are not handshakes. ``aes_rx_*`` has no handshake and no
+       mask, which the interface allows. The data buses are masked with the
+       same net as their valids. The APB port's ready and flops take the
+       same synchronized ``presetn``, so they do not lag each other.
+     - checked
+     - none needed
+     - reading of the patched RTL
+   * - L6
+     - Scan mode, the wake logic and loops. The patch adds only paths from
+       ``rst_n`` to the accepts, and the ECO script leaves every scan input
+       on its register, so the chains are unchanged. The wake terms now use
+       the port nets, which equal the units' accepts. ``core_ready`` is a
+       register, so no loop forms through it, and no assertion changes.
+     - checked
+     - none needed
+     - reading of the patched RTL and the script
+   * - L7
+     - The script against the patch, on the 1.1 netlist and the ECO's: the
+       loads moved, the mask copies and their polarity against
+       ``core_sync_n`` for each of the six edits, no 1.1 cell moved or
+       removed but fillers, and every new net routed. The script stops on a
+       port gate that is not the expected AND, a ready register count other
+       than one, an inverted load, loads on more than one net, a missing
+       mask copy, branching input buffers, router violations, or a moved
+       cell.
+     - checked
+     - none needed
+     - reading of the script, its report and the ECO's DEF; frozen check
+
+The review read the patch, the ECO script and its report, the sign-off
+configuration and the units that the patch touches. It did not read the
+lookup, hold buffer, release, verdict and window units in full, ran no
+sign-off check and no equivalence proof, and simulated the AES and fabric
+cases only by reading. Its simulations ran on the patched RTL and on the 1.1
+RTL in a harness of their own, which the repository does not keep.

@@ -66,7 +66,9 @@ before the read's first completion can arrive, and cancels a read that ends
 without data (an error completion or a completion timeout). A record is
 transferred when ``pcie_rreq_valid`` and ``pcie_rreq_ready`` are both high.
 A cancel has no handshake and is taken in every cycle in which
-``pcie_rreq_cancel`` is high, except while ``rst_n`` is asserted. The
+``pcie_rreq_cancel`` is high, from the sixth ``clk`` edge after ``rst_n``
+rises at the latest until ``rst_n`` is next asserted. Cancels in the cycles
+between are ignored, because the slice then holds no read record. The
 sender's completion invocation counter must count only completions with
 data, which are the completions that reach the slice. A read is cancelled
 only while none of its completions is waiting to be transferred on the
@@ -116,8 +118,9 @@ aes_rx_last    in    1     Last plaintext beat of the TLP
 
 The fabric port is an AXI4 write master on ``clk`` (east edge) with a 128-bit
 data bus. The optional AXI4 signals are left out, so every burst has the
-default size of 16 bytes, the INCR type and ID 0. ``fab_bready`` is always
-high outside reset.
+default size of 16 bytes, the INCR type and ID 0. ``fab_bready`` is high
+from the end of the clearing after a core reset (section 3.2) until the next
+reset.
 
 ============== ===== ===== ===================================================
 Port           Dir   Width Description
@@ -191,7 +194,10 @@ so nothing that a port did not accept enters the slice once ``rst_n`` has
 fallen, and an output beat counts as sent only where the port showed it
 (release 1.2).
 Cancels are ignored. APB registers of the core (all but ``ID`` and
-``STATUS``) answer with ``apb_pslverr`` and have no effect.
+``STATUS``) answer with ``apb_pslverr`` and have no effect. A core register
+write whose transfer is cut by ``rst_n`` may or may not take effect, even
+where it ends with ``apb_pslverr``. A key table write can survive such a cut,
+because the key table is not cleared.
 
 After ``rst_n`` rises the core clears the valid bit of every window entry.
 Until this has ended ``pcie_tready`` and ``pcie_rreq_ready`` stay low,
