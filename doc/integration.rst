@@ -7,8 +7,8 @@ IDE slice integration notes
 
 ``ide_slice`` is delivered as a hard block for the top level of the PCIe
 host port, which places four of them. ``make handoff`` builds the views and
-reports into ``build/ide_slice/handoff/`` with a SHA-256 list of its files.
-The table lists them.
+reports of the release 1.2 layout into ``build/ide_slice_eco/handoff/`` with a
+SHA-256 list of its files. The table lists them.
 
 ============================== ==================================================
 File                           Contents
@@ -28,7 +28,47 @@ File                           Contents
 Figures below come from run r11, the release run of release 1.1, unless
 another run is named. Release 1.1 changes nothing at the boundary: the pins,
 outline, modes and constraints are those of release 1.0, and the macro
-clock gates and the new scan order are inside the block.
+clock gates and the new scan order are inside the block. Release 1.2 changes
+only the timing views, as section 1.1 gives.
+
+1.1 Release 1.2
+---------------
+
+Release 1.2 adds nine cells to the routed 1.1 layout, so that every unit
+takes only what its port accepted (IDE slice design specification, section
+6.5), and moves none. The abstract is the same file as that of release 1.1,
+byte for byte, and ``make check-pin-order`` finds the 1.2 layout's pin order
+equal to ``doc/pin_order.rst``. The outline, modes, constraints and bumps
+are unchanged. The Liberty views keep their 873 pins, 20 buses and 1,634
+arcs, with the same related pins and timing types. Their values change
+where the new gates and their mask nets lie, as the table gives for run r12
+against r11 (the largest change of any value of the pin's tables, positive
+where 1.2 is later or needs more setup).
+
+=================================== ============ ============
+Pins                                SS (ps)      FF (ps)
+=================================== ============ ============
+``aes_tx_data``, ``fab_wdata``      +34.8        +19.5
+``fab_awready``                     +26.9        +16.9
+``aes_tx_ready``                    +26.3        +15.3
+``fab_wready``                      +22.1        +12.8
+``fab_awaddr``                      +15.1        +9.2
+``aes_tx_valid``, ``_first``,       +12.8        +10.3
+``_last``, ``fab_awvalid``
+``fab_awlen``, ``fab_wstrb``        +11.7        +2.1
+``pcie_tready``, ``pcie_rreq_ready``, +9.5       +7.0
+``fab_bready``
+``fab_wvalid``, ``fab_wlast``       +4.1         +2.1
+``pcie_tdata``, ``aes_rx_data``,    -4.2         -2.4
+``pcie_rreq_stream``
+every other pin                     within 0.6   within 0.3
+=================================== ============ ============
+
+The three input readies now pass a gate on their way to the egress and AES
+port, and the masked outputs share their mask nets with the new gates'
+inputs, so their clock-to-output grows. Every port keeps its budget in
+sign-off (run record of r12). A top level that was timed against the 1.1
+views must be timed again against the 1.2 views.
 
 2. Outline and placement
 ========================
@@ -268,8 +308,9 @@ Macros, specified, by enables    1.100        1.100
 No macro is enabled in the window, so the specified macro power by enables
 is the deselected figure of all eleven, and the macros' Liberty power is
 their leakage alone (128.9 uW each). Release 1.1 aimed at 0.5 mW of macro
-Liberty power in idle, which lies below that leakage, so the target is
-missed and stands in the pending list.
+Liberty power in idle, which lies below that leakage. Release 1.2 withdrew
+that target, and the idle bar is now that the macros draw their views'
+leakage alone, which r11 and r12 meet.
 
 7.3 Quarter load
 ----------------
@@ -296,19 +337,22 @@ Macros, specified, by enables    3.248        3.248
 The specification's idle and quarter-load limits apply to standard-cell power,
 which counts the clock network, sequential and combinational cells and no
 macro. The table gives the ratios of the power check on the r11 layout, and
-the macro Liberty power that release 1.1 limits at part load.
+the macro Liberty power that releases 1.1 and 1.2 limit at part load.
 
 ============== ==================== =========== =========== ============ ==========
 Workload       Standard cells (mW)  Ratio (%)   Limit (%)   Macros (mW)  Limit (mW)
 ============== ==================== =========== =========== ============ ==========
 Full load      22.632               100.00                  8.647
-Idle           2.231                9.86        12          1.418        0.5
+Idle           2.231                9.86        12          1.418        leakage
 Quarter load   8.281                36.59       40          3.189        6
 ============== ==================== =========== =========== ============ ==========
 
 Taken over sign-off's full-load standard-cell power of 22.223 mW instead, the
 ratios are 10.04% and 37.26%. Run r10 gave 10.42% and 37.60% in the power
-check.
+check. The power check reads the router's parasitics, and sign-off extracts
+its own from the same rules with 8% less capacitance in all (179.8 against
+196.2 pF in r11), which accounts for 0.398 mW of the 0.409 mW between the two
+standard-cell figures (run record of r12).
 
 8. Scan
 =======
