@@ -20,7 +20,7 @@ gds   = "build/ide_slice_eco/final/ide_slice.gds"
 # is left out, because the new cells take the sites of filler cells, which
 # carry no logic and are not counted as cells.
 [frozen]
-start  = "build/ide_slice/eco/ide_slice.odb"
+start  = "build/ide_slice/eco/ide_slice.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "release 1.2 adds gates on filler sites of the routed 1.1 layout and moves or removes none of its cells"
 
