@@ -9,7 +9,7 @@ FUNC_ECO_NAME    := $(DESIGN)_eco
 FUNC_ECO_BUILD   := build/$(FUNC_ECO_NAME)
 FUNC_ECO_SOURCES := $(FUNC_ECO_BUILD)/sources
 FUNC_ECO_JSON    := $(FUNC_ECO_BUILD)/design.json
-FUNC_ECO_PATCHES := eco/rtl.patch
+FUNC_ECO_PATCHES := eco/rtl.patch eco/bench.patch
 FUNC_ECO_SCRIPT  := eco/handshake_eco.tcl
 FUNC_ECO_DIR     := $(FUNC_ECO_BUILD)/eco
 FUNC_ECO_DB      := $(FUNC_ECO_DIR)/$(DESIGN).odb

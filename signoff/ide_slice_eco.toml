@@ -55,14 +55,16 @@ max    = 24
 #------------------------------------------------------------------------------
 # Macros and their simulation models
 #------------------------------------------------------------------------------
+# The patched models report a select in a reset window case through a package
+# that each list names first
 [[macro]]
 name  = "fakeram_256x128"
-model = ["build/ide_slice_eco/sources/tb/models/fakeram_256x128.sv"]
+model = ["build/ide_slice_eco/sources/tb/models/ide_macro_watch_pkg.sv", "build/ide_slice_eco/sources/tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name  = "fakeram7_64x256"
-model = ["build/ide_slice_eco/sources/tb/models/fakeram7_64x256.sv"]
+model = ["build/ide_slice_eco/sources/tb/models/ide_macro_watch_pkg.sv", "build/ide_slice_eco/sources/tb/models/fakeram7_64x256.sv"]
 
 [[macro]]
 name  = "fakeregfile_128x64"
-model = ["build/ide_slice_eco/sources/tb/models/fakeregfile_128x64.sv"]
+model = ["build/ide_slice_eco/sources/tb/models/ide_macro_watch_pkg.sv", "build/ide_slice_eco/sources/tb/models/fakeregfile_128x64.sv"]
