@@ -1,3 +1,55 @@
+--- tb/README.rst
++++ tb/README.rst
+@@ -147,7 +147,7 @@
+                  window write, a read record taken at once and traffic; a
+                  core reset from idle followed by traffic
+ quarter          One stream at a quarter of line rate                           (power)
+-reset_core       ``rst_n`` alone at its minimum length in mid-traffic, falling  R10
++reset_core       ``rst_n`` alone at its minimum length in mid-traffic, falling  R10, G5
+                  in each pclk cycle of a core register transfer; ingress,
+                  record and APB used in the first cycle after; cancels held
+                  high during reset are ignored; clearing, pslverr, recovery;
+@@ -156,7 +156,8 @@
+                  open reads and posted writes before the first write to
+                  set 0 way 0; a reset while the last
+                  ciphertext beat waits for ``aes_tx_ready``, and one while
+-                 the last W beat waits for ``fab_wready``
++                 the last W beat waits for ``fab_wready``; then the reset
++                 window case (section 4.2)
+ reset_apb        ``presetn`` alone at its minimum length in mid-traffic and     R10
+                  mid-transfer, every third clk cycle of a transfer; access in
+                  the first cycle after; ``apb_irq``; traffic undisturbed
+@@ -284,8 +285,29 @@
+ tag at the start. No run starts a stream with a read still open, so the gap
+ has not shown, and a run that reaches it must first correct the scoreboard.
+ 
++4.2 Reset window
++----------------
++
++The case starts from an idle slice, so that nothing accepted before the reset
++can select a macro. ``rst_n`` falls at one of four phases of the ``clk``
++period, and the upstream's offer opens at one of the first five edges of the
++reset: a header on the ingress, a read record of an enabled stream, and an
++error response with ``fab_bvalid``. In a second set a posted write waits for
++``fab_awready`` or ``fab_wready`` with a descriptor behind it waiting for
++``aes_tx_ready``, and the neighbours raise those readies from the chosen
++edge. Each offer is held through the reset and the clearing, twenty steps in
++all. From the fall until the first access after the clearing, every macro
++model fails on a select, except the window clearing sweep's zero writes, so a
++unit that took what its port did not accept is seen at its first macro
++access. The first cycle in which the readies rise must take both the header
++and the record with ``fab_bready`` high, and only their logged causes may
++appear in ``IRQ_STATUS``. A step in which a port shows a transfer during the
++reset does not watch the macros, and the case fails if no step watched them.
++On the release 1.1 RTL the case fails at the tracker's register file, written
++with a record that the port never accepted.
++
+ 5. Running
+-==========
++===========
+ 
+ ``tb/run_bench.sh`` builds the bench with Verilator into ``build/bench`` and
+ runs the tests named on its command line, or all of them, each with
 --- tb/ide_slice_tb.sv
 +++ tb/ide_slice_tb.sv
 @@ -80,6 +80,23 @@
