@@ -1,6 +1,17 @@
 --- tb/README.rst
 +++ tb/README.rst
-@@ -147,7 +147,7 @@
+@@ -24,7 +24,9 @@
+ ``ide_tb_aes_engine.sv``  AES engine next to the slice (stand-in cipher)
+ ``ide_tb_fabric.sv``      AXI4 write slave standing in for the fabric; it can
+                           let one address or one response through a stall
+-``bench.f``               File list: RTL, macro models, bench
++``models/``               Macro models, which fail a select while the reset
++                          window watch of ``ide_macro_watch_pkg.sv`` is armed
++``bench.f``               File list: RTL, watch package, macro models, bench
+ ``run_bench.sh``          Builds the bench with Verilator and runs every test
+ ``proofs/``               Proofs of single properties of the RTL (section 6)
+ ========================= ====================================================
+@@ -147,7 +149,7 @@
                   window write, a read record taken at once and traffic; a
                   core reset from idle followed by traffic
  quarter          One stream at a quarter of line rate                           (power)
@@ -9,47 +20,95 @@
                   in each pclk cycle of a core register transfer; ingress,
                   record and APB used in the first cycle after; cancels held
                   high during reset are ignored; clearing, pslverr, recovery;
-@@ -156,7 +156,8 @@
+@@ -156,7 +158,8 @@
                   open reads and posted writes before the first write to
                   set 0 way 0; a reset while the last
                   ciphertext beat waits for ``aes_tx_ready``, and one while
 -                 the last W beat waits for ``fab_wready``
-+                 the last W beat waits for ``fab_wready``; then the reset
-+                 window case (section 4.2)
++                 the last W beat waits for ``fab_wready``; the six masked
++                 handshakes held through a reset (section 4.2)
  reset_apb        ``presetn`` alone at its minimum length in mid-traffic and     R10
                   mid-transfer, every third clk cycle of a transfer; access in
                   the first cycle after; ``apb_irq``; traffic undisturbed
-@@ -284,8 +285,29 @@
+@@ -284,6 +287,68 @@
  tag at the start. No run starts a stream with a read still open, so the gap
  has not shown, and a run that reaches it must first correct the scoreboard.
  
-+4.2 Reset window
-+----------------
++4.2 Handshakes held through a core reset
++----------------------------------------
 +
-+The case starts from an idle slice, so that nothing accepted before the reset
-+can select a macro. ``rst_n`` falls at one of four phases of the ``clk``
-+period, and the upstream's offer opens at one of the first five edges of the
-+reset: a header on the ingress, a read record of an enabled stream, and an
-+error response with ``fab_bvalid``. In a second set a posted write waits for
-+``fab_awready`` or ``fab_wready`` with a descriptor behind it waiting for
-+``aes_tx_ready``, and the neighbours raise those readies from the chosen
-+edge. Each offer is held through the reset and the clearing, twenty steps in
-+all. From the fall until the first access after the clearing, every macro
-+model fails on a select, except the window clearing sweep's zero writes, so a
-+unit that took what its port did not accept is seen at its first macro
-+access. The first cycle in which the readies rise must take both the header
-+and the record with ``fab_bready`` high, and only their logged causes may
-+appear in ``IRQ_STATUS``. A step in which a port shows a transfer during the
-+reset does not watch the macros, and the case fails if no step watched them.
-+On the release 1.1 RTL the case fails at the tracker's register file, written
-+with a record that the port never accepted.
++The slice must take only what its ports accepted. The six masked handshakes
++are low from the first edge of a core reset and through the clearing, so an
++idle slice must not select a macro until its first access after the
++clearing. The bench cannot see the units, so each macro model fails every
++edge of its clock with a select while the case arms the watch in
++``ide_macro_watch_pkg``. The package must be compiled ahead of the models,
++so it heads every macro's model list. Writes of zeros to a 256x128 bank are
++allowed, because the window sweep writes zeros to set 0 in the reset and to
++every set in the clearing.
++
++The case ends the ``reset_core`` run with 20 resets of minimum length. In
++each, the holds start at edge 1 to 5 of the reset and stay on. ``rst_n``
++falls 0.12, 0.37, 0.62 or 0.87 of a ``clk`` period after a rising edge, so
++each start edge meets one fall before and one after the falling edge at
++which the drivers act. Five edges cover the window, because the reset
++reaches every unit through the synchronizer, which is asserted with the
++port, and at most three tree stages. In the first cycle after the clearing
++the header and the record must both be taken with ``fab_bready`` high, and
++``IRQ_STATUS`` must then show only their causes (5 and 7). A step in which a
++port shows a transfer during the reset is not watched. The table gives the
++steps.
++
++============ ========================================= =========================================
++Steps        Held from the start edge                  A unit's own accept shows as
++============ ========================================= =========================================
++10           ``pcie_tvalid`` with the header of a      A key table read (header) or a tracker
++             posted write of stream 0, which is        write (record), and cause 9 in
++             enabled in an idle slice;                 ``IRQ_STATUS`` for a response taken in
++             ``pcie_rreq_valid`` with a record of      the clearing
++             stream 0; ``fab_bvalid`` with an error
++             response, until ``fab_bready`` rises
++5            ``fab_wready`` with a 64-DW burst at its  A hold bank read for a later beat
++             first W beat, ``aes_tx_ready`` with a
++             descriptor behind it
++5            ``fab_awready`` with a 16-DW burst at its Nothing (see below)
++             address, ``aes_tx_ready`` with a
++             descriptor behind it
++============ ========================================= =========================================
++
++On the release 1.1 RTL the run fails on four of the ports: a record is
++written into the tracker with the holds from edge 1 and 2, a header reads
++the key table with the holds from edge 1, every step of the first set logs
++cause 9, and the 64-DW burst reads a hold bank with the hold from edge 1.
++The case has these gaps:
++
++* ``aes_tx_ready`` and ``fab_awready``. A descriptor or address counted as
++  sent in the reset is cleared with its unit before it reaches a macro or a
++  port, so a copy of the release 1.2 RTL without either mask passes.
++* ``pcie_tready``. On release 1.1 the header taken reaches the key table
++  only because the lookup branch also wakes on the ingress's own accept. On
++  a copy of the release 1.2 RTL without the ingress's mask the branch stays
++  stopped and only the RTL's branch activity assertion fails the run. The
++  netlists have no such assertion.
++* ``fab_bready``. A response taken while ``rst_n`` is low is cleared before
++  it is logged, so a copy of the release 1.2 RTL whose egress mask leaves
++  out ``core_sync_n`` passes.
++* ``fab_wready`` shows only with the hold from edge 1, and a hold bank write
++  of zeros in the window would be taken for the window sweep.
 +
  5. Running
--==========
-+===========
+ ==========
  
- ``tb/run_bench.sh`` builds the bench with Verilator into ``build/bench`` and
- runs the tests named on its command line, or all of them, each with
+--- tb/bench.f
++++ tb/bench.f
+@@ -25,6 +25,7 @@
+ rtl/ide_tracker.sv
+ rtl/ide_verdict.sv
+ rtl/ide_window.sv
++tb/models/ide_macro_watch_pkg.sv
+ tb/models/fakeram_256x128.sv
+ tb/models/fakeram7_64x256.sv
+ tb/models/fakeregfile_128x64.sv
 --- tb/ide_slice_tb.sv
 +++ tb/ide_slice_tb.sv
 @@ -80,6 +80,23 @@
