@@ -389,10 +389,14 @@ release 1.0.
        not accept can enter, and the reset then clears it. With the macro
        gates it can cause one more macro access at the first reset edge.
      - minor
-     - None. The port accepts nothing in that window, and what entered is
-       cleared before any output can see it.
-     - not run as a directed case; whether the mid-traffic resets of the
-       testbench reach these cycles was not examined
+     - Fixed in release 1.2 by an ECO on the routed 1.1 layout: every unit
+       behind a masked handshake takes the same mask into its accept
+       (section 5). The egress response and the AES, address and data
+       channels had the same fault and are fixed with it.
+     - the reset window case of the ``reset_core`` run (testbench plan,
+       section 4.2), which fails on the 1.1 RTL at the tracker's register
+       file and passes on the patched RTL and the ECO's netlists in the
+       sign-off of r12
    * - K1
      - A window read at the first lookup edge after the root gate was
        stopped. The root enable is registered from ``clk`` and the stopped
@@ -558,6 +562,28 @@ cycle. The table keeps the faults found (H rows) and the cases found sound
        would run more than 30 um. The ports keep their budgets.
      - routed timing reports and sign-off timing of the ECO (run record of
        r12)
+   * - H7
+     - The reset window case cannot see the AES and address channels. A
+       descriptor or address that the AES port or the egress counts as sent
+       in the reset is cleared with its unit before it reaches a macro or a
+       port, so a copy of the patched RTL without the mask of
+       ``aes_tx_ready`` or ``fab_awready`` passes the whole bench.
+     - minor
+     - None in the bench, which sees only ports and macros. The two masks
+       rest on the equivalence proof against the patched RTL and on reading
+       (L2).
+     - the patched RTL with either mask removed, run in the bench
+   * - H8
+     - Two more faults show only in part. Without the ingress's mask the
+       lookup branch stays stopped, because its wake terms now take the
+       port's accept, and only the RTL's branch activity assertion fails the
+       run, which the netlists lack. Without ``core_sync_n`` in the egress's
+       response mask a response taken while ``rst_n`` is low is cleared
+       before it is logged, and the bench passes. ``fab_wready`` shows only
+       with the hold from the first edge.
+     - minor
+     - None; as H7.
+     - the patched RTL with each mask removed, run in the bench
    * - L1
      - ``rst_n`` falling 10, 470 and 930 ps after a ``clk`` edge with
        ``pcie_tvalid`` or ``pcie_rreq_valid`` and the unit's ready register
