@@ -64,6 +64,16 @@ Chain list ``build/ide_slice/place/scan_chains.txt``   the same
 Results    ``build/ide_slice/checks/final/``           ``build/ide_slice/checks/place/``
 ========== =========================================== =======================================
 
+Since release 1.2 ``make signoff`` runs the checks on the ECO's layout
+(``make eco-checks``). They read the same files under
+``build/ide_slice_eco/`` and the chain list of the 1.1 placement, since the
+ECO changes no chain. The four-state RTL check reads the patched RTL, and
+the macro clock gate check the SRAM wrappers, which the patch leaves as they
+are. The testbench runs on the netlist take the
+bench files and macro models of ``tb/``, unpatched, because the bench patch
+adds only the reset window case, which those runs do not use, and macro
+models that report to a package that the own harnesses do not compile.
+
 3. Checks
 =========
 
@@ -249,7 +259,39 @@ Section Content
 4. Results
 ==========
 
-4.1 Release 1.1
+4.1 Release 1.2
+---------------
+
+The figures below come from ``make eco-checks`` in the release run r12, on
+the ECO's routed layout, with the chain list of the 1.1 placement and the
+patched RTL. The table gives them.
+
+===================== ===================================================== =======
+Check                 Figure                                                Result
+===================== ===================================================== =======
+Vt mix                SLVT 5.64% of 106,919 cells                           pass
+Clock gating          98.92% of 24,374 flops                                pass
+Clock tree, SS        ``clk`` 366.7 to 473.0 ps, ``pclk`` 204.1 to 252.9 ps pass
+Clock tree, FF        ``clk`` 209.3 to 280.5 ps, ``pclk`` 116.9 to 148.0 ps pass
+Scan shift            16 chains of 1,522 and 1,523 flops                    pass
+Four-state outputs    12 outputs known, patched RTL and netlist             pass
+SRAM enables, idle    no macro enabled at 4,000 edges                       pass
+SRAM enables, quarter every rule held, key set 1 never enabled              pass
+Cells counted         106,930 instances with Liberty                        pass
+Idle power            2.231 of 22.633 mW standard-cell power, 9.86%         pass
+Quarter-load power    8.281 of 22.633 mW standard-cell power, 36.59%        pass
+Macros, quarter load  3.189 mW of Liberty power (limit 6 mW)                pass
+Macros, idle          1.418 mW, internal and switching 0, the views'        pass
+                      leakage alone
+Macro clock gates     10 cases, 0 differing cycles                          pass
+Hold repair cells     2,897, as in the 1.1 layout                           pass
+===================== ===================================================== =======
+
+``signoff/pending`` is empty, so no item is printed as pending. The
+figures are those of the 1.1 layout of r11 but for the nine new cells,
+0.1 ps of clock arrival and 0.001 mW of power.
+
+4.2 Release 1.1
 ---------------
 
 The figures below come from ``make checks`` in the release run r11, on its
@@ -284,7 +326,7 @@ The row above gives the idle macro check of release 1.2, run with
 internal and switching power and 1.418 mW in all, equal to the leakage of the
 eleven views. Every other power line was the same as in the release run.
 
-4.2 Release 1.0
+4.3 Release 1.0
 ---------------
 
 The figures below come from ``make checks`` in the release run r10, on its

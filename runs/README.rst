@@ -153,6 +153,26 @@ record is the file named in the first column.
      - 396
      - 0 (sign-off deck, 111 windows)
      - 17,643
+   * - r12_release_1_2, trial
+     - release 1.2 patch, ECO on the 1.1 layout
+     - ECO, final views, sign-off without DRC and bench
+     - 106,800
+     - +16.3 (sign-off +17.5)
+     - 0
+     - +4.3 (FF), +2.3 in sign-off
+     - 396 (1.1), none new
+     - 0 (router)
+     - 17,644
+   * - r12_release_1_2
+     - release 1.2 patch, ECO on the 1.1 layout
+     - clean rebuild of 1.1 and the ECO, both sign-offs
+     - 106,800
+     - +16.3 (sign-off +17.5)
+     - 0
+     - +4.3 (FF), +2.3 in sign-off
+     - 396 (1.1), none new
+     - 0 (sign-off deck, 111 windows)
+     - 17,644
 
 Area for a placed run is the standard-cell area after global placement, and
 for a synthesis run the synthesis estimate. Overflow is the global router's
