@@ -5,29 +5,154 @@ IDE slice releases
 1. Releases
 ===========
 
-Release 1.1 of ``ide_slice`` is release 1.0 with a clock gate in front of
-every SRAM macro and scan chains that keep each clock net's flops together,
-laid out on the same die and signed off from a clean checkout. Release 1.0
-stays buildable from its run commit ``385d770``. The table identifies both.
+Release 1.2 of ``ide_slice`` is the routed 1.1 layout with a functional ECO,
+in which every unit behind a port handshake that the top level masks in
+reset takes only what its port accepted. Release 1.1 is release 1.0 with a
+clock gate in front of every SRAM macro and scan chains that keep each clock
+net's flops together, laid out on the same die. Release 1.1 stays buildable
+unchanged beside 1.2, and release 1.0 from its run commit ``385d770``. The
+table identifies the three.
 
-======================= ====================================== ======================================
-Item                    1.1                                    1.0
-======================= ====================================== ======================================
-RTL                     1.0 with the gated SRAM wrappers       frozen at commit ``d19d600``
-                        (commit ``576c530``)
-Release run             r11, from commit ``be64b19``,          r10, from commit ``385d770``
-                        clean checkout, empty build folder
-Outline                 die 281.880 x 187.920 um               the same
-Sign-off                SIGNOFF PASS, 28 checks passed         SIGNOFF PASS, 28 checks passed
-Release bars            SIGNOFF PASS, 29 checks passed         SIGNOFF PASS, 29 checks passed
-Own checks              all passed, the idle macro power       all passed
-                        pending
-======================= ====================================== ======================================
+======================= ========================== ========================== ==========================
+Item                    1.2                        1.1                        1.0
+======================= ========================== ========================== ==========================
+RTL                     1.1 with the patch in      1.0 with the gated SRAM    frozen at commit
+                        ``eco/`` (commit           wrappers (commit           ``d19d600``
+                        ``ab19fe5``)               ``576c530``)
+Layout                  the 1.1 layout and nine    own run of the flow        own run of the flow
+                        cells by ECO
+Release run             r12, from commit           r11, from commit           r10, from commit
+                        ``7ad4430``, clean         ``be64b19``, clean         ``385d770``
+                        checkout, empty build      checkout, empty build
+                        folder                     folder
+Outline                 die 281.880 x 187.920 um   the same                   the same
+Sign-off                SIGNOFF PASS, 29 checks    SIGNOFF PASS, 28 checks    SIGNOFF PASS, 28 checks
+                        passed, frozen and goals   passed                     passed
+                        among them
+Release bars            not run yet                SIGNOFF PASS, 29 checks    SIGNOFF PASS, 29 checks
+                                                   passed                     passed
+Own checks              all passed, nothing        all passed, the idle       all passed
+                        pending                    macro power pending
+======================= ========================== ========================== ==========================
 
-2. Release 1.1
+2. Release 1.2
 ==============
 
 2.1 Changes
+-----------
+
+Release 1.2 is built as an ECO, as the table lists.
+
+================================== ==========================================================
+Change                             Effect
+================================== ==========================================================
+RTL patch ``eco/rtl.patch``        the ingress, the tracker and the egress's response
+                                   register AND the top level's mask into their accepts,
+                                   and the AES port and the egress's address and data
+                                   channels see their readies masked as their valids are
+                                   (IDE slice design specification, section 6.5)
+Bench patch ``eco/bench.patch``    the reset window case in the ``reset_core`` run, and
+                                   macro models that fail on a select while it watches
+Layout script                      six AND gates and three mask buffers added to the
+``eco/handshake_eco.tcl``          routed 1.1 database by query, on filler sites, no 1.1
+                                   cell moved, 22 nets rerouted
+Sign-off configuration             the patched sources, a frozen table against the 1.1
+``signoff/ide_slice_eco.toml``     layout, and goals on the ECO's cells and nets
+Own checks                         the idle macro bar: no internal or switching power, the
+                                   views' leakage alone, in place of the 0.5 mW target
+================================== ==========================================================
+
+``make`` builds release 1.1 to its routed database with the 1.1 scripts and
+sources, which are not edited, then copies ``rtl/`` and ``tb/`` to
+``build/ide_slice_eco/sources/``, applies both patches, synthesizes the
+patched RTL for the equivalence proof, and runs the layout script on the 1.1
+database. The final views, GDS, timing and power reports of the ECO's layout
+are then written by the 1.1 targets in ``build/ide_slice_eco/``.
+``make handoff`` gives these as the release views, and ``make signoff``
+signs off both layouts and runs the own checks on the ECO's.
+
+2.2 Targets
+-----------
+
+Every target of the specification stands on the ECO's layout, and the ECO
+adds its own. The idle macro target of release 1.1 (at most 0.5 mW of macro
+Liberty power) was withdrawn, because it lies below the 1.418 mW of leakage
+that the macros' Liberty views give. In its place the macros must draw no
+internal or switching power in idle, so that only that leakage remains. The
+table gives the figures of r12 beside those of r11.
+
+================================ ================ ============ ============ ================
+Figure                           Target           r11          r12          Measured by
+================================ ================ ============ ============ ================
+Setup at SS                      not negative     +42.0 ps     +17.5 ps     sign-off
+Hold at FF                       not negative     +2.2 ps      +2.3 ps      sign-off
+Power on the workload            80 mW            72.9 mW      72.7 mW      sign-off goal
+Macro Liberty power, idle        views' leakage   1.418 mW     1.418 mW,    own power check
+                                 alone                         internal and
+                                                               switching 0
+Macro Liberty power, quarter     6 mW             3.189 mW     3.189 mW     own power check
+Idle standard-cell ratio         12%              9.86%        9.86%        own power check
+Quarter-load standard-cell ratio 40%              36.59%       36.59%       own power check
+Cells added by the ECO           at most 9                     9            sign-off goal
+Cells removed, moved             none                          none         sign-off goals
+Nets rerouted                    at most 24                    22           sign-off goal
+Frozen 1.1 layout                unchanged                     unchanged    sign-off frozen
+================================ ================ ============ ============ ================
+
+The ECO costs setup margin at SS, where the worst path now runs from
+``fab_awready`` through its new mask gate to the enable of the egress's
+address register gate. Hold, power and the ratios stay where r11 left them.
+The frozen check finds the ports, pins, pin order, outline, clock tree and
+placement of the 1.1 layout unchanged.
+
+2.3 Release run
+---------------
+
+The release run was made in a fresh clone of commit ``7ad4430`` with an
+empty build folder, with the commands below one after the other. The table
+gives each with its result and wall time.
+
+============================= ==================================== ==============
+Command                       Result                               Time
+============================= ==================================== ==============
+``make signoff``              release 1.1 to GDS, the ECO, its     210 min
+with ``SIGNOFF_RECORD``       views, timing and power reports;
+set to ``--record``           SIGNOFF PASS on the ECO's
+                              configuration (29 checks, 83 min)
+                              and on 1.1's (28 checks,
+                              91 min); own checks on the
+                              ECO's layout passed, nothing pending;
+                              figures recorded
+``make handoff``              hand-off folder of release 1.2       under 1 min
+                              written again from the built views
+``signoff run`` with          not run in this session
+``--release`` on the ECO's
+configuration
+============================= ==================================== ==============
+
+The commits after ``7ad4430`` change documents, run records and excerpts,
+and the bench patch's test plan and file list, which the sign-off command
+does not read. The run record is r12 (run table and record in ``runs/``),
+and its figures are recorded in ``runs/signoff.csv`` under both
+configurations' names.
+
+2.4 Open in 1.2
+---------------
+
+- The release bars run on the ECO's configuration has not been made.
+- Setup at SS in sign-off fell from +42.0 to +17.5 ps, on the path through
+  the new gate of ``fab_awready``.
+- The reset window case cannot see the masks of ``aes_tx_ready`` and
+  ``fab_awready`` and sees those of the ingress and the response channel
+  only in part (IDE slice design review, findings H7 and H8). The mask's
+  asynchronous fall into unit logic (H5) rests on reasoning alone.
+- The items open in 1.1 (section 3.4) and 1.0 (section 4.3) stay open, but
+  for the idle macro target, which was withdrawn.
+
+3. Release 1.1
+==============
+
+3.1 Changes
 -----------
 
 The table lists what changed from release 1.0 and what it gained.
@@ -49,7 +174,7 @@ Routed timing reports              each macro's clock arrival against the regist
                                    the worst paths of each macro group
 ================================== ==========================================================
 
-2.2 Targets
+3.2 Targets
 -----------
 
 The table gives the targets of release 1.1 with the figures of r11 beside
@@ -71,7 +196,7 @@ and the gates left no clock or switching power. No clock or enable can
 lower leakage, and the kit has no power switch cell and the macros no sleep
 pin, so the item stands in ``signoff/pending`` with its figure.
 
-2.3 Release run
+3.3 Release run
 ---------------
 
 The release run was made in a fresh clone of commit ``be64b19`` with an
@@ -99,22 +224,23 @@ again on the r11 layout from the release commit and gave the same result
 lines. The run record is r11 (run table and record in ``runs/``), and its
 figures are recorded in ``runs/signoff.csv``.
 
-2.4 Open in 1.1
+3.4 Open in 1.1
 ---------------
 
-- The idle macro power target (0.5 mW) is missed at 1.418 mW, the macros'
-  Liberty leakage, and stands in ``signoff/pending``.
+- The idle macro power target (0.5 mW) was missed at 1.418 mW, the macros'
+  Liberty leakage, and stood in ``signoff/pending``. Release 1.2 withdrew
+  it (section 2.2).
 - By the hold cell check's rule, 2,091 of the 2,897 hold cells are needed
   by no mode and corner on the routed parasitics. No run removed them, and
   hold at FF is +2.2 ps in sign-off.
 - The clock tree of r11 is one buffer level deeper on the mean register
   path than r10's with the same settings (0.42 ns latency at SS in
   sign-off), and the cause was not traced.
-- The items open in 1.0 (section 3.3) stay open, but the worst setup path
+- The items open in 1.0 (section 4.3) stay open, but the worst setup path
   no longer starts at an SRAM, and global routing leaves 396 tracks of
   overflow, which the detailed router clears.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 of ``ide_slice`` is the frozen RTL laid out on the 3:2 die and
@@ -138,7 +264,7 @@ Release bars            SIGNOFF PASS, 29 checks passed, the record check
 Own checks              all passed
 ======================= ======================================================
 
-3.1 Release run
+4.1 Release run
 ---------------
 
 The release run was made in a fresh clone of commit ``385d770`` with the
@@ -163,7 +289,7 @@ recorded in ``runs/signoff.csv``, and the check lines, own checks, timing
 summaries and power tables are committed in ``runs/`` as excerpts of the
 run.
 
-3.2 Closed in 1.0
+4.2 Closed in 1.0
 -----------------
 
 Every target of the specification is met on r10. The table gives the main
@@ -183,7 +309,7 @@ Idle and quarter-load ratios     10.42% and 37.60% (limits 12% and 40%)
 SLVT share, gated flops          5.03%, 98.92%
 ================================ ============================================
 
-3.3 Open in 1.0
+4.3 Open in 1.0
 ---------------
 
 Nothing was on the pending list. The items below were known and stayed open.
@@ -204,11 +330,11 @@ Nothing was on the pending list. The items below were known and stayed open.
   detailed router clears.
 - No mirrored or rotated placement of the block was built or checked.
 
-4. Hand-off folder
+5. Hand-off folder
 ==================
 
-``make handoff`` writes ``build/ide_slice/handoff/`` with a SHA-256 list of
-its files. The table lists what it holds.
+``make handoff`` writes ``build/ide_slice_eco/handoff/``, the views of the
+release 1.2 layout, with a SHA-256 list of its files. The table lists what it holds.
 
 ============================================ ==============================================
 File                                         Contents

@@ -18,3 +18,22 @@ ide_slice,setup_slack_ns,0.042048
 ide_slice,synth_cells,91805
 ide_slice,timed_endpoints,105316
 ide_slice,wire_length_um,1.08007e+06
+ide_slice_eco,bench_cycles,28398
+ide_slice_eco,bench_egress_stall_cycles,2338
+ide_slice_eco,bench_offered_beat_pct,25
+ide_slice_eco,bench_power_from_ns,20028.2
+ide_slice_eco,bench_power_to_ns,24208.2
+ide_slice_eco,bench_throughput_pct,100
+ide_slice_eco,cell_area_um2,17649.1
+ide_slice_eco,core_area_um2,50960
+ide_slice_eco,die_area_um2,52970.9
+ide_slice_eco,excepted_endpoints,208
+ide_slice_eco,exceptions,10
+ide_slice_eco,hold_slack_ns,0.002269
+ide_slice_eco,max_delays_ns,0.943
+ide_slice_eco,period_ns,0.943
+ide_slice_eco,power_mw,72.7131
+ide_slice_eco,setup_slack_ns,0.01754
+ide_slice_eco,synth_cells,91501
+ide_slice_eco,timed_endpoints,105316
+ide_slice_eco,wire_length_um,1.08041e+06
