@@ -63,8 +63,25 @@ the six nets that gave up loads, the six mask nets that gained an input
 (one copy of the synchronizer's output serves both the tracker's gate and
 the AES port's, and ``core_ready`` counts as one), and the nine new outputs.
 The script's report names them. The sign-off's frozen check counts 22
-rerouted nets, one more than the script's list, and the extra net was not
-identified.
+rerouted nets, one more than the script's list. The extra net was found
+after r12 by ``scripts/def_wiring_diff.py`` on the frozen check's start and
+final DEF of r12's sign-off run (its output is below): it is ``_09190_``, a
+stream table net whose connections are unchanged. Its via stack from M5 to
+M7 at x = 126.204 um moved 64 nm down, from y = 90.320 to 90.256 um, beside
+the new M6 run of ``net17602`` at y = 90.320 um, the copy of the
+synchronizer's output that now also reaches the tracker's gate. The router
+moved it to clear that run, as the goal of at most 24 rerouted nets allowed
+for.
+
+::
+
+  nets before 112247, after 112256
+  new nets                              9
+  removed nets                          0
+  nets with changed connections         12
+  nets with equal connections, moved    1
+    _09190_
+  nets new or with changed wiring       22
 
 The ECO's own targets were set from this plan before the run, as goals of
 its sign-off configuration: at most 9 cells added (six gates and the three
@@ -216,9 +233,31 @@ Standard cells against full load 100%     100%     9.86%    9.86%    36.59%   36
 
 Sign-off read 72.713 mW on the workload on the ECO's configuration of r12.
 The trial's sign-off, on the same layout with the 1.1 testbench, read
-72.857 mW, as r11 did. The ECO's configuration simulates the workload with
-the patched testbench, so its activity differs, and the cause inside the
-simulation of the 0.2% difference was not traced.
+72.857 mW, as r11 did. The 0.144 mW is the workload's traffic, not the
+ECO's cells. After r12, the per-instance power tables and activity files of
+r12's two sign-off runs (the 1.1 configuration on the 1.1 layout, 72.857 mW,
+and the ECO's on its layout) were compared, and the workload test was run
+again from the RTL:
+
+- The 1.1 configuration's run reads more power in the macros and GHASH:
+  the tracker's register file 0.067 mW, the hold banks 0.017 mW, the window
+  banks 0.014 mW, GHASH 0.010 mW, the rest spread. Internal power differs
+  by 0.122 mW and switching by 0.022 mW; leakage is 0.001 mW higher on the
+  ECO's layout, the nine new cells.
+- The stimulus differs. The 1.1 configuration's run checked 2,770
+  descriptors and 737 reads, the ECO's 2,709 and 714. In the power window
+  ``pcie_rreq_valid`` was high in 5.9% of cycles against 4.9%, and the
+  tracker's write enable toggled 8.37e7 against 7.32e7 times a second.
+- The same test was run from the RTL three ways: the 1.1 testbench on the
+  1.1 RTL, the patched testbench on the 1.1 RTL, and the patched testbench
+  on the patched RTL. In Verilator with the sign-off's seed all three
+  checked 2,709 descriptors and 714 reads, as the ECO's sign-off run did;
+  in the simulator all three checked 2,704 and 695. The 1.1
+  configuration's netlist run with the 1.1 testbench is the one that drew
+  a different random sequence, and why it does was not traced.
+
+The own power check runs the 1.1 testbench on both layouts, and read
+73.280 and 73.281 mW.
 
 ================================ ============== ==============
 Cells and area                   r11            r12
@@ -282,9 +321,9 @@ parasitics the ratios would read 9.97% and 36.70% in place of 9.86% and
   mask into unit logic (H5) rests on reasoning, and no simulation with
   delays was run.
 - The ECO's sign-off read 0.144 mW less on the workload than the trial with
-  the 1.1 testbench, and the cause inside the simulation was not traced.
-- The frozen check counts one rerouted net more than the script, and the
-  net was not identified.
+  the 1.1 testbench. The cause is a different random traffic in the 1.1
+  configuration's netlist run (section 4); why that run draws a different
+  sequence from the RTL runs was not traced.
 - The own checks' testbench runs on the netlist take the unpatched bench
   files, which do not hold the reset window case.
 - The 30 filler cells under the new cells are taken out, and the sign-off's
