@@ -29,8 +29,9 @@ Outline                 die 281.880 x 187.920 um   the same                   th
 Sign-off                SIGNOFF PASS, 29 checks    SIGNOFF PASS, 28 checks    SIGNOFF PASS, 28 checks
                         passed, frozen and goals   passed                     passed
                         among them
-Release bars            not run yet                SIGNOFF PASS, 29 checks    SIGNOFF PASS, 29 checks
-                                                   passed                     passed
+Release bars            SIGNOFF PASS, 30 checks    SIGNOFF PASS, 29 checks    SIGNOFF PASS, 29 checks
+                        passed, on r12's layout    passed                     passed
+                        from commit ``c46851a``
 Own checks              all passed, nothing        all passed, the idle       all passed
                         pending                    macro power pending
 ======================= ========================== ========================== ==========================
@@ -112,10 +113,10 @@ The release run was made in a fresh clone of commit ``7ad4430`` with an
 empty build folder, with the commands below one after the other. The table
 gives each with its result and wall time.
 
-============================= ==================================== ==============
-Command                       Result                               Time
-============================= ==================================== ==============
-``make signoff``              release 1.1 to GDS, the ECO, its     210 min
+============================= ===================================== ==============
+Command                       Result                                Time
+============================= ===================================== ==============
+``make signoff``              release 1.1 to GDS, the ECO, its      210 min
 with ``SIGNOFF_RECORD``       views, timing and power reports;
 set to ``--record``           SIGNOFF PASS on the ECO's
                               configuration (29 checks, 83 min)
@@ -123,23 +124,26 @@ set to ``--record``           SIGNOFF PASS on the ECO's
                               91 min); own checks on the
                               ECO's layout passed, nothing pending;
                               figures recorded
-``make handoff``              hand-off folder of release 1.2       under 1 min
+``make handoff``              hand-off folder of release 1.2        under 1 min
                               written again from the built views
-``signoff run`` with          not run in this session
-``--release`` on the ECO's
-configuration
-============================= ==================================== ==============
+``signoff run`` with          not run in that session; made in the  91 min
+``--release``, 4 jobs, its    next, on r12's layout, in a clone of
+own output folder, on the     ``c46851a`` after ``make eco-views``
+ECO's configuration           had applied its bench patch: SIGNOFF
+                              PASS, 30 checks, the record check
+                              against r12's figures among them,
+                              every figure equal to r12's
+============================= ===================================== ==============
 
 The commits after ``7ad4430`` change documents, run records and excerpts,
-and the bench patch's test plan and file list, which the sign-off command
-does not read. The run record is r12 (run table and record in ``runs/``),
-and its figures are recorded in ``runs/signoff.csv`` under both
-configurations' names.
+a reading aid in ``scripts/``, and the bench patch's test plan and file
+list, which the sign-off command does not read. The run record is r12 (run
+table and record in ``runs/``), and its figures are recorded in
+``runs/signoff.csv`` under both configurations' names.
 
 2.4 Open in 1.2
 ---------------
 
-- The release bars run on the ECO's configuration has not been made.
 - Setup at SS in sign-off fell from +42.0 to +17.5 ps, on the path through
   the new gate of ``fab_awready``.
 - The reset window case cannot see the masks of ``aes_tx_ready`` and

@@ -165,7 +165,7 @@ record is the file named in the first column.
      - 17,644
    * - r12_release_1_2
      - release 1.2 patch, ECO on the 1.1 layout
-     - clean rebuild of 1.1 and the ECO, both sign-offs
+     - clean rebuild of 1.1 and the ECO, both sign-offs, then the release bars on the ECO's
      - 106,800
      - +16.3 (sign-off +17.5)
      - 0

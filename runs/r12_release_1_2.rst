@@ -20,7 +20,9 @@ The run took 210 minutes. The sign-off command ended SIGNOFF PASS on the
 ECO's configuration with 29 checks passed in 83 minutes, the frozen check
 and the ECO's goals among them, and on the 1.1 configuration with 28
 checks passed in 91 minutes. Every own check passed on the ECO's
-layout with ``signoff/pending`` empty.
+layout with ``signoff/pending`` empty. The release bars run on the ECO's
+configuration followed on the same layout (section 6) and ended SIGNOFF
+PASS with 30 checks passed, the record check among them.
 
 1. Plan
 =======
@@ -44,19 +46,19 @@ moves and no gap is left to fill.
 
 The table gives the cells, as the script's report gives them.
 
-============================ ==================== =================== ===================================
-Cell                         Master               Place (um)          Drives
-============================ ==================== =================== ===================================
-``pcie_tready_mask_gate``    AND2x2, LVT          19.656, 144.180     the ingress's accept
-``pcie_rreq_ready_mask_gate`` AND2x2, LVT         79.164, 90.180      the tracker's accept
-``fab_bready_mask_gate``     AND3x1, LVT          166.806, 86.670     ``b_taken``, ``b_error``
-``fab_bready_mask_buffer``   BUFx4f, LVT          260.604, 93.690     the mask of that gate
-``aes_tx_ready_mask_gate``   AND2x2, SLVT         169.182, 164.700    four loads in the AES port
-``fab_awready_mask_gate``    AND2x2, SLVT         174.042, 8.100      the address register's gate
-``fab_awready_mask_buffer``  BUFx4f, LVT          277.398, 38.070     the mask of that gate
-``fab_wready_mask_gate``     AND2x2, SLVT         244.620, 98.550     the W skid register's gate
-``fab_wready_mask_buffer``   BUFx4f, LVT          275.022, 87.480     the mask of that gate
-============================ ==================== =================== ===================================
+============================= ==================== =================== ===================================
+Cell                          Master               Place (um)          Drives
+============================= ==================== =================== ===================================
+``pcie_tready_mask_gate``     AND2x2, LVT          19.656, 144.180     the ingress's accept
+``pcie_rreq_ready_mask_gate`` AND2x2, LVT          79.164, 90.180      the tracker's accept
+``fab_bready_mask_gate``      AND3x1, LVT          166.806, 86.670     ``b_taken``, ``b_error``
+``fab_bready_mask_buffer``    BUFx4f, LVT          260.604, 93.690     the mask of that gate
+``aes_tx_ready_mask_gate``    AND2x2, SLVT         169.182, 164.700    four loads in the AES port
+``fab_awready_mask_gate``     AND2x2, SLVT         174.042, 8.100      the address register's gate
+``fab_awready_mask_buffer``   BUFx4f, LVT          277.398, 38.070     the mask of that gate
+``fab_wready_mask_gate``      AND2x2, SLVT         244.620, 98.550     the W skid register's gate
+``fab_wready_mask_buffer``    BUFx4f, LVT          275.022, 87.480     the mask of that gate
+============================= ==================== =================== ===================================
 
 The script took the wires out of 21 nets, which the router then rerouted:
 the six nets that gave up loads, the six mask nets that gained an input
@@ -199,22 +201,22 @@ of the edits, from the ECO script's own timing before and after the edit
 paths through the pins that moved to the new gate, and the port is the one
 whose gate gives the mask.
 
-================= ============= ====================== ======================
-Edit              Paths         Before                 After
-================= ============= ====================== ======================
-``pcie_tready``   loads         296.4, 311.8, 156.9    191.7, 330.5, 168.0
-                  port          142.4, 210.1, 94.2     132.4, 210.3, 94.3
-``pcie_rreq_ready`` loads       427.7, 199.7, 92.5     323.0, 222.7, 104.1
-                  port          159.6, 149.7, 67.3     152.1, 152.3, 68.7
-``fab_bready``    loads         556.4, 147.7, 58.5     504.9, 155.8, 67.2
-                  port          39.9, 123.7, 67.2      39.8, 129.4, 70.2
-``aes_tx_ready``  loads         78.2, 47.6, 24.1       53.3, 68.9, 36.4
-                  ``aes_tx_valid`` 164.1, 180.6, 83.9  150.8, 181.5, 84.5
-``fab_awready``   loads         40.6, 124.9, 69.4      16.3, 141.6, 79.7
-                  ``fab_awvalid`` 103.6, 106.7, 59.9   104.0, 117.8, 66.9
-``fab_wready``    loads         38.8, 69.9, 38.2       18.2, 82.4, 46.4
-                  ``fab_wvalid`` 112.6, 129.5, 70.7    112.6, 132.8, 72.1
-================= ============= ====================== ======================
+=================== ================ ====================== ======================
+Edit                Paths            Before                 After
+=================== ================ ====================== ======================
+``pcie_tready``     loads            296.4, 311.8, 156.9    191.7, 330.5, 168.0
+                    port             142.4, 210.1, 94.2     132.4, 210.3, 94.3
+``pcie_rreq_ready`` loads            427.7, 199.7, 92.5     323.0, 222.7, 104.1
+                    port             159.6, 149.7, 67.3     152.1, 152.3, 68.7
+``fab_bready``      loads            556.4, 147.7, 58.5     504.9, 155.8, 67.2
+                    port             39.9, 123.7, 67.2      39.8, 129.4, 70.2
+``aes_tx_ready``    loads            78.2, 47.6, 24.1       53.3, 68.9, 36.4
+                    ``aes_tx_valid`` 164.1, 180.6, 83.9     150.8, 181.5, 84.5
+``fab_awready``     loads            40.6, 124.9, 69.4      16.3, 141.6, 79.7
+                    ``fab_awvalid``  103.6, 106.7, 59.9     104.0, 117.8, 66.9
+``fab_wready``      loads            38.8, 69.9, 38.2       18.2, 82.4, 46.4
+                    ``fab_wvalid``   112.6, 129.5, 70.7     112.6, 132.8, 72.1
+=================== ================ ====================== ======================
 
 The power check gives the groups of the three workloads on the routed
 layouts (``power_r11.rst`` and ``power_r12.rst``), in mW.
@@ -307,11 +309,31 @@ settings for unknowns resolve differently, and the macro gates of release
 parasitics the ratios would read 9.97% and 36.70% in place of 9.86% and
 36.59%.
 
-6. Not run or open
+6. Release bars
+===============
+
+The release bars run on the ECO's configuration (``signoff run
+signoff/ide_slice_eco.toml -j 4 --release``, its own output folder) was not
+made in the session of r12 and ran in the next, on r12's layout. It ran in
+a clone of commit ``c46851a`` whose build folder held the r12 build of
+``7ad4430``. ``make eco-views`` was run there first, to apply ``c46851a``'s
+bench patch (its test plan and file list changed) to the patched sources;
+it ran the own checks' activity simulations and the hand-off copy again and
+no layout, synthesis or view stage.
+
+The run took 91 minutes and ended **SIGNOFF PASS** with 30 checks passed:
+the 29 of the ECO's configuration in r12 and the record check, whose 21
+items compare the figures with the ``ide_slice_eco`` rows that r12 wrote to
+``runs/signoff.csv`` (19 figures within their tolerance, none missing and
+none unmeasured). Every figure equals r12's: setup +17.5 ps at SS, hold
++2.3 ps at FF, 72.713 mW, 9 cells added, none removed or moved, 22 nets
+rerouted, mutants 27 of 30 and 17 of 20, coverage 99.5% and 96.7%. Antenna,
+rebuilt, levels and faults had nothing to judge, as in r12. The check lines
+are in ``signoff_release_r12_excerpt.txt``.
+
+7. Not run or open
 ==================
 
-- The release bars run on the ECO's configuration was not made in the
-  session of r12.
 - Setup at SS in sign-off fell from +42.0 to +17.5 ps, and the worst path
   now runs through the new gate of ``fab_awready``. The gate is SLVT and
   sits near its load, and no other placement was tried.

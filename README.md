@@ -30,10 +30,14 @@ Run r12 built commit `7ad4430` from a clean clone with an empty build folder.
 frozen check and the ECO's goals among them, and 28 on the 1.1 layout's.
 Every one of the project's own checks passed on the ECO's layout, and
 `signoff/pending` is empty. The release bars run on the ECO's configuration
-(`signoff run --release`) was not made in this session. The commits after
-`7ad4430` change documents, run records and the bench patch's test plan and
-file list (`tb/README.rst` and `tb/bench.f` of the patched copy), which the
-sign-off command does not read. CI passed on commit `0252c17` in 19 minutes.
+(`signoff run signoff/ide_slice_eco.toml --release`, own output folder) then
+ran on r12's layout in a clone of commit `c46851a` and ended **SIGNOFF
+PASS** with 30 checks passed, the record check against r12's recorded
+figures among them, in 91 minutes. The commits after `7ad4430` change
+documents, run records, a reading aid in `scripts/`, and the bench patch's
+test plan and file list (`tb/README.rst` and `tb/bench.f` of the patched
+copy), which the sign-off command does not read. CI passed on commit
+`0252c17` in 19 minutes.
 `doc/release.rst` gives the three releases and what is open. Every figure
 below is from r12 unless another run is named; release 1.1 stays buildable
 beside 1.2 and release 1.0 from commit `385d770`.
@@ -81,6 +85,7 @@ Every figure is from r12 and the ECO's layout unless another run is named.
 | Coverage | 90% lines and branches | 99.5% lines, 96.7% branches, on the patched RTL | r12, sign-off |
 | Clock latency and skew at SS | none set | 0.42 ns, 50 ps (sign-off) | r12 |
 | Die | 3:2, at most 52,971 um2 | 1.5000, 52,970.9 um2 | r12, sign-off goals |
+| Release bars | SIGNOFF PASS with `--release`, nothing open | SIGNOFF PASS, 30 checks, the record check among them | r12's layout, from a clone of `c46851a` |
 
 ## Power by workload
 
@@ -89,7 +94,12 @@ into the groups below (`runs/power_r12.rst`, generated). Every macro is
 counted at its specified power while selected, as sign-off counts it, and
 the ratios take standard cells alone, the clock tree included. Sign-off read
 72.7 mW in all on the full-load workload with the patched testbench, and
-72.9 mW on the 1.1 configuration of the same run, as in r11.
+72.9 mW on the 1.1 configuration of the same run, as in r11. The 0.144 mW
+between them is the workload's traffic: the 1.1 configuration's netlist
+simulation drew a different random sequence (2,770 descriptors and 737
+reads, against 2,709 and 714 in the ECO's run and in every RTL run in
+Verilator), and why it does was not traced (`runs/r12_release_1_2.rst`,
+section 4).
 
 | Group (mW) | Full load | Idle | Quarter load |
 |---|---|---|---|
@@ -145,10 +155,15 @@ gave:
 The 1.1 configuration's run passed the 28 checks of r11 with the same
 figures (+42.0 ps setup, +2.2 ps hold, 72.9 mW) and ended **SIGNOFF PASS**.
 The release bars run on the ECO's configuration (`signoff run
-signoff/ide_slice_eco.toml --release`) has not been run; see the open items.
+signoff/ide_slice_eco.toml -j 4 --release`, its own output folder) ran
+after r12 on r12's layout, from a clone of commit `c46851a`, and ended
+**SIGNOFF PASS** with 30 checks passed: the 29 above with every figure
+unchanged, and the record check, which compared 19 figures with the rows
+that r12 wrote to `runs/signoff.csv`.
 
-The check lines are in `runs/signoff_eco_r12_excerpt.txt` and
-`runs/signoff_r12_excerpt.txt`, the ECO script's report in
+The check lines are in `runs/signoff_eco_r12_excerpt.txt`,
+`runs/signoff_r12_excerpt.txt` and `runs/signoff_release_r12_excerpt.txt`
+(release bars), the ECO script's report in
 `runs/eco_r12_excerpt.txt`, the own checks' results in
 `runs/checks_r12_excerpt.txt` and the routed timing summaries in
 `runs/timing_r12_excerpt.txt`. Notes that the command printed: the SRAM
@@ -194,11 +209,9 @@ sign-off. Only SIGNOFF PASS is signed off.
 
 ## Open items
 
-- The release bars run on the ECO's configuration (`signoff run
-  signoff/ide_slice_eco.toml --release`, its own output folder, about 80
-  minutes) has not been made on the r12 layout, because `make signoff` of
-  r12 took the session's time. `make signoff` passed on both
-  configurations.
+- Nothing of release 1.2's targets is open: both sign-offs, the release
+  bars and every own check passed. The items below are weaknesses and
+  questions left, listed so that a reader can weigh them.
 - Setup at SS in sign-off fell from +42.0 to +17.5 ps. The worst path now
   runs from `fab_awready` through its new mask gate to the enable of the
   egress's address register gate, and `fab_wready`'s path is next.
