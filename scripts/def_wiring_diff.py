@@ -79,18 +79,12 @@ def main():
                 moved.append(name)
 
     print(f"nets before {len(before)}, after {len(after)}")
-    print(f"new nets                              {len(new)}")
-    for name in new:
-        print(f"  {name}")
-    print(f"removed nets                          {len(gone)}")
-    for name in gone:
-        print(f"  {name}")
-    print(f"nets with changed connections         {len(rewired)}")
-    for name in rewired:
-        print(f"  {name}")
-    print(f"nets with equal connections, moved    {len(moved)}")
-    for name in moved:
-        print(f"  {name}")
+    for title, names in (("new nets", new), ("removed nets", gone),
+                         ("nets with changed connections", rewired),
+                         ("nets with equal connections, moved", moved)):
+        print(f"{title:<38}{len(names)}")
+        for name in names:
+            print(f"  {name}")
     print(f"nets new or with changed wiring       {len(new) + len(rewired) + len(moved)}")
 
 
