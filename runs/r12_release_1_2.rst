@@ -73,7 +73,9 @@ M7 at x = 126.204 um moved 64 nm down, from y = 90.320 to 90.256 um, beside
 the new M6 run of ``net17602`` at y = 90.320 um, the copy of the
 synchronizer's output that now also reaches the tracker's gate. The router
 moved it to clear that run, as the goal of at most 24 rerouted nets allowed
-for.
+for. The script is a reading aid, not a check; it stops with an error on a
+file without a NETS section or with a line that it cannot read, as it did
+on two doctored files.
 
 ::
 
