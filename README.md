@@ -36,8 +36,10 @@ PASS** with 30 checks passed, the record check against r12's recorded
 figures among them, in 91 minutes. The commits after `7ad4430` change
 documents, run records, a reading aid in `scripts/`, and the bench patch's
 test plan and file list (`tb/README.rst` and `tb/bench.f` of the patched
-copy), which the sign-off command does not read. CI passed on commit
-`0252c17` in 19 minutes.
+copy), which the sign-off command does not read. CI (`.ci/run` in a clean
+clone with an empty home) passed on commit `54757e6` in 20 minutes; the
+commits after it change the reading aid's print loop and the r12 record,
+which CI does not run.
 `doc/release.rst` gives the three releases and what is open. Every figure
 below is from r12 unless another run is named; release 1.1 stays buildable
 beside 1.2 and release 1.0 from commit `385d770`.
