@@ -248,27 +248,24 @@ include flow/layout.mk
 #------------------------------------------------------------------------------
 include scripts/checks.mk
 include tests/unit/unit.mk
-include eco/eco.mk
 
 #------------------------------------------------------------------------------
 # Continuous integration
 #------------------------------------------------------------------------------
 ci-flow: synth floorplan place check-floorplan equiv
 
-# Design description, testbench and mutants by the sign-off command. The
-# frozen 1.1 sources get the short set, the ECO's patched sources the whole.
-CI_CHECKS        ?= lock,design,bench,coverage,mutants
-CI_FROZEN_CHECKS ?= lock,design,bench
+# Design description, testbench and mutants by the sign-off command
+CI_CHECKS   ?= lock,design,bench,coverage,mutants
 FUNCTION_DIR := $(BUILD)/signoff_function
 
 function-checks:
 	mkdir -p $(FUNCTION_DIR)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_FROZEN_CHECKS) --out $(FUNCTION_DIR) > $(FUNCTION_DIR).log 2>&1 \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_CHECKS) --out $(FUNCTION_DIR) > $(FUNCTION_DIR).log 2>&1 \
 	  || { tail -n 60 $(FUNCTION_DIR).log; exit 1; }
 	@grep -E '^(SIGNOFF|  *(pass|fail|FAIL|open))' $(FUNCTION_DIR).log | tail -n 20
 
 # Every CI step runs, and the summary line counts them
-CI_STEPS := function-checks eco-function-checks ci-flow early
+CI_STEPS := function-checks ci-flow early
 
 ci:
 	@passed=0; failed=0; \
@@ -333,22 +330,16 @@ check-pin-order: $(PIN_ORDER_DEF) $(BUMP_REPORT)
 	  || { echo "$(PIN_ORDER) is not the layout's: run make pin-order and commit it"; exit 1; }
 
 #------------------------------------------------------------------------------
-# Hand-off and sign-off
+# Sign-off: the whole command on the final layout, then the own checks
 #------------------------------------------------------------------------------
-# The release is the ECO's layout, so its views are the hand-off and the own
-# checks judge it. The frozen 1.1 layout is signed off beside it.
-SIGNOFF_DIR          := $(BUILD)/signoff_full
-FUNC_ECO_SIGNOFF_DIR := $(FUNC_ECO_BUILD)/signoff_full
+SIGNOFF_DIR := $(BUILD)/signoff_full
 
-handoff: eco-views
+.PHONY: handoff signoff
+handoff: handoff-folder
 
-signoff: final gds check-power-sources check-pin-order eco-views
-	mkdir -p $(SIGNOFF_DIR) $(FUNC_ECO_SIGNOFF_DIR)
-	@status=0; \
-	for run in $(FUNC_ECO_CONFIG):$(FUNC_ECO_SIGNOFF_DIR) $(SIGNOFF_CONFIG):$(SIGNOFF_DIR); do \
-	  config=$${run%%:*}; out=$${run#*:}; echo "signoff: $$config"; \
-	  $(SIGNOFF) run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $$out > $$out.log 2>&1 || status=1; \
-	  tail -n 1 $$out.log; \
-	done; \
-	$(MAKE) --no-print-directory eco-checks THREADS=$(THREADS) || status=1; \
-	exit $$status
+signoff: handoff gds check-power-sources check-pin-order
+	mkdir -p $(SIGNOFF_DIR)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR) > $(SIGNOFF_DIR).log 2>&1; \
+	  status=$$?; tail -n 1 $(SIGNOFF_DIR).log; \
+	  $(MAKE) --no-print-directory checks THREADS=$(THREADS) || status=1; \
+	  exit $$status

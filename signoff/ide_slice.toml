@@ -22,14 +22,16 @@ max    = 80
 #------------------------------------------------------------------------------
 # Macros and their simulation models
 #------------------------------------------------------------------------------
+# The models report a select in a reset window case through a package that
+# each list names first
 [[macro]]
 name  = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
+model = ["tb/models/ide_macro_watch_pkg.sv", "tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name  = "fakeram7_64x256"
-model = ["tb/models/fakeram7_64x256.sv"]
+model = ["tb/models/ide_macro_watch_pkg.sv", "tb/models/fakeram7_64x256.sv"]
 
 [[macro]]
 name  = "fakeregfile_128x64"
-model = ["tb/models/fakeregfile_128x64.sv"]
+model = ["tb/models/ide_macro_watch_pkg.sv", "tb/models/fakeregfile_128x64.sv"]
