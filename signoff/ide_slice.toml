@@ -12,12 +12,46 @@ def   = "build/ide_slice/final/ide_slice.def"
 gds   = "build/ide_slice/final/ide_slice.gds"
 
 #------------------------------------------------------------------------------
-# Goals of release 1.1
+# Goals of release 1.3
 #------------------------------------------------------------------------------
-# Power on the workload, with a clock gate in front of every macro
+# Release 1.2 (run r12) is the bound for power on the workload, cell area,
+# the clock's skew and the function checks. Setup returns to release 1.1's
+# margin (run r11), and the register latency to the budget of the clock plan.
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.042
+
+[[goal]]
+figure = "clock_latency_ns"
+max    = 0.360
+
+[[goal]]
+figure = "clock_skew_ns"
+max    = 0.0516
+
 [[goal]]
 figure = "power_mw"
-max    = 80
+max    = 72.713
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 17649.12
+
+[[goal]]
+figure = "mutants_percent"
+min    = 90.0
+
+[[goal]]
+figure = "control_mutants_percent"
+min    = 85.0
+
+[[goal]]
+figure = "lines_percent"
+min    = 99.5
+
+[[goal]]
+figure = "branches_percent"
+min    = 96.65
 
 #------------------------------------------------------------------------------
 # Macros and their simulation models
