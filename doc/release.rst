@@ -9,9 +9,14 @@ Release 1.2 of ``ide_slice`` is the routed 1.1 layout with a functional ECO,
 in which every unit behind a port handshake that the top level masks in
 reset takes only what its port accepted. Release 1.1 is release 1.0 with a
 clock gate in front of every SRAM macro and scan chains that keep each clock
-net's flops together, laid out on the same die. Release 1.1 stays buildable
-unchanged beside 1.2, and release 1.0 from its run commit ``385d770``. The
-table identifies the three.
+net's flops together, laid out on the same die. The table identifies the
+three, and section 2 gives the commit and the commands that rebuild each.
+
+Release 1.3 implements the block again from RTL. At the merge commit
+``e69c7f2`` the ECO's RTL patch was applied to ``rtl/`` and its bench patch
+to ``tb/``, so that ``tb/`` equals the locked bench, and the ECO's patches,
+layout script, make file and sign-off configuration left the repository.
+Its layout is run r13, which is being built and has no figures yet.
 
 ======================= ========================== ========================== ==========================
 Item                    1.2                        1.1                        1.0
@@ -36,10 +41,116 @@ Own checks              all passed, nothing        all passed, the idle       al
                         pending                    macro power pending
 ======================= ========================== ========================== ==========================
 
-2. Release 1.2
+2. Rebuilding a release
+=======================
+
+Each release is rebuilt as its release run was made, in a clean clone of
+its commit with an empty build folder. The table gives the commit and the
+commands of each. ``make signoff`` builds everything from synthesis to GDS
+on its way, and ``SIGNOFF_RECORD=--record`` on it writes the figures to
+``runs/signoff.csv``, as each release run did. The release bars are a
+further run of ``signoff run CONFIG -j 4 --release`` with its own
+``--out`` folder on the layout just built.
+
+======= ===================== ============================ =====================================
+Release Commit                Commands                     Configuration and run
+======= ===================== ============================ =====================================
+1.3     main, from            ``make signoff``,            ``signoff/ide_slice.toml``, run r13,
+        ``e69c7f2``           ``make handoff``             in progress
+1.2     ``6b23bec`` (or       ``make signoff``,            ``signoff/ide_slice_eco.toml`` and
+        ``c46851a``)          ``make handoff``             ``signoff/ide_slice.toml``, run r12
+                                                           (made on ``7ad4430``)
+1.1     ``be64b19``           ``make signoff``,            ``signoff/ide_slice.toml``, run r11
+                              ``make handoff``
+1.0     ``385d770``           ``make signoff``,            ``signoff/ide_slice.toml``, run r10
+                              ``make handoff``
+======= ===================== ============================ =====================================
+
+The sign-off's lock check compares the locked files, the bench among
+them, with their locked copies, and since the merge the locked bench is
+that of release 1.2. On ``385d770``, ``be64b19`` and ``6b23bec``,
+``signoff lock`` reports 7 of 16 locked files changed, all of them in
+``tb/``, so the lock check of a rebuild of release 1.0, 1.1 or 1.2 fails.
+On ``e69c7f2`` it passes. No other check of the three older commits has
+been run again since the merge.
+
+2.1 Release 1.3
+---------------
+
+Main holds the merged sources and one sign-off configuration.
+``make signoff`` runs the flow from ``rtl/`` into ``build/ide_slice/``,
+writes the views, GDS and hand-off folder, runs the whole sign-off command
+on ``signoff/ide_slice.toml`` and then the own checks (``make checks``).
+``make ci`` runs the lock, design, bench, coverage and mutant checks on the
+same configuration, with the flow through placement. The flow's own ECO stage
+(``flow/eco.tcl``, ``make eco``, ``build/ide_slice/eco/``) repairs the last
+violations of the routed design, as in every release, and is no functional
+ECO. Run r13 is the first layout of release 1.3 and has no figures yet.
+
+2.2 Release 1.2
+---------------
+
+Release 1.2 is rebuilt from ``6b23bec``, the last commit of its work on
+main, or from ``c46851a``, on which its release bars ran. Both differ from
+the release run's commit ``7ad4430`` only in documents, run records, a
+reading aid in ``scripts/`` and the bench patch's test plan and file list,
+which the sign-off command does not read. At these commits the Makefile
+includes ``eco/eco.mk``, which holds the handshake ECO under the names in
+the table.
+
+================================= ==========================================================
+Item                              Name at ``6b23bec`` and ``c46851a``
+================================= ==========================================================
+Patches                           ``eco/rtl.patch`` and ``eco/bench.patch``, applied to a
+                                  copy of ``rtl/`` and ``tb/`` in
+                                  ``build/ide_slice_eco/sources/``
+Design description of the copy    ``build/ide_slice_eco/design.json``, written by
+                                  ``eco/eco_design.py``
+Layout script                     ``eco/handshake_eco.tcl``, run on the database of the
+                                  flow's ECO stage (``build/ide_slice/eco/``)
+Make targets                      ``eco-sources``, ``eco-synth``, ``eco-layout``,
+                                  ``eco-views``, ``eco-checks``, ``eco-function-checks``,
+                                  ``eco-picture``
+Build folder                      ``build/ide_slice_eco/``, with the ECO's database in
+                                  ``eco/`` and its views in ``final/``
+Sign-off configuration            ``signoff/ide_slice_eco.toml``, named ``ide_slice_eco``
+                                  in ``runs/signoff.csv``, whose frozen table starts from
+                                  ``build/ide_slice/eco/ide_slice.def``
+================================= ==========================================================
+
+There ``make signoff`` builds release 1.1 to GDS in ``build/ide_slice/``,
+applies the patches, synthesizes the patched RTL for the equivalence proof,
+runs the layout script and writes the ECO's views (``make eco-views``). It
+then runs the whole sign-off command on ``signoff/ide_slice_eco.toml`` and
+on ``signoff/ide_slice.toml``, and the own checks on the ECO's layout
+(``make eco-checks``). ``make handoff`` gives
+``build/ide_slice_eco/handoff/``. The release bars run on the ECO's
+configuration, ``signoff run signoff/ide_slice_eco.toml -j 4 --release``.
+``make ci`` there runs the lock, design and bench checks on the 1.1
+sources and the whole function set on the patched copy.
+
+2.3 Release 1.1
+---------------
+
+Release 1.1 is rebuilt from ``be64b19``, the commit of its release run r11,
+with ``make signoff`` and ``make handoff`` into ``build/ide_slice/``, and
+its release bars run on ``signoff/ide_slice.toml``. Its RTL is that of
+commit ``576c530``. At ``6b23bec`` and ``c46851a``, ``make final gds``
+also builds it unchanged beside the ECO, and the 1.1 layout that r12 built
+in this way from ``7ad4430`` equals r11's.
+
+2.4 Release 1.0
+---------------
+
+Release 1.0 is rebuilt from ``385d770``, the commit of its release run
+r10, with ``make signoff`` and ``make handoff`` into ``build/ide_slice/``,
+and its release bars run on ``signoff/ide_slice.toml``. Its RTL is frozen
+at commit ``d19d600``.
+
+3. Release 1.2
 ==============
 
-2.1 Changes
+3.1 Changes
 -----------
 
 Release 1.2 is built as an ECO, as the table lists.
@@ -54,25 +165,33 @@ RTL patch ``eco/rtl.patch``        the ingress, the tracker and the egress's res
                                    (IDE slice design specification, section 6.5)
 Bench patch ``eco/bench.patch``    the reset window case in the ``reset_core`` run, and
                                    macro models that fail on a select while it watches
-Layout script                      six AND gates and three mask buffers added to the
-``eco/handshake_eco.tcl``          routed 1.1 database by query, on filler sites, no 1.1
-                                   cell moved, 22 nets rerouted
-Sign-off configuration             the patched sources, a frozen table against the 1.1
-``signoff/ide_slice_eco.toml``     layout, and goals on the ECO's cells and nets
+Layout script                      ``eco/handshake_eco.tcl`` adds six AND gates and
+                                   three mask buffers to the routed 1.1 database by
+                                   query, on filler sites, with no 1.1 cell moved and
+                                   22 nets rerouted
+Sign-off configuration             ``signoff/ide_slice_eco.toml`` with the patched
+                                   sources, a frozen table against the 1.1 layout, and
+                                   goals on the ECO's cells and nets
 Own checks                         the idle macro bar: no internal or switching power, the
                                    views' leakage alone, in place of the 0.5 mW target
 ================================== ==========================================================
 
-``make`` builds release 1.1 to its routed database with the 1.1 scripts and
-sources, which are not edited, then copies ``rtl/`` and ``tb/`` to
-``build/ide_slice_eco/sources/``, applies both patches, synthesizes the
-patched RTL for the equivalence proof, and runs the layout script on the 1.1
-database. The final views, GDS, timing and power reports of the ECO's layout
-are then written by the 1.1 targets in ``build/ide_slice_eco/``.
-``make handoff`` gives these as the release views, and ``make signoff``
-signs off both layouts and runs the own checks on the ECO's.
+At the commits of release 1.2, ``make`` built release 1.1 to its routed
+database with the 1.1 scripts and sources, which were not edited, then
+copied ``rtl/`` and ``tb/`` to ``build/ide_slice_eco/sources/``, applied
+both patches, synthesized the patched RTL for the equivalence proof, and ran
+the layout script on the 1.1 database. The final views, GDS, timing and
+power reports of the ECO's layout were then written by the 1.1 targets in
+``build/ide_slice_eco/``. ``make handoff`` gave these as the release views,
+and ``make signoff`` signed off both layouts and ran the own checks on the
+ECO's (section 2.2).
 
-2.2 Targets
+The merge of release 1.3 took the ECO out of main's build. Its patches now
+stand applied in ``rtl/`` and ``tb/``, ``eco/`` and
+``signoff/ide_slice_eco.toml`` were removed, and main builds one layout
+from the patched RTL.
+
+3.2 Targets
 -----------
 
 Every target of the specification stands on the ECO's layout, and the ECO
@@ -106,79 +225,101 @@ address register gate. Hold, power and the ratios stay where r11 left them.
 The frozen check finds the ports, pins, pin order, outline, clock tree and
 placement of the 1.1 layout unchanged.
 
-2.3 Release run
+3.3 Release run
 ---------------
 
 The release run was made in a fresh clone of commit ``7ad4430`` with an
 empty build folder, with the commands below one after the other. The table
 gives each with its result and wall time.
 
-============================= ===================================== ==============
-Command                       Result                                Time
-============================= ===================================== ==============
-``make signoff``              release 1.1 to GDS, the ECO, its      210 min
-with ``SIGNOFF_RECORD``       views, timing and power reports;
-set to ``--record``           SIGNOFF PASS on the ECO's
-                              configuration (29 checks, 83 min)
-                              and on 1.1's (28 checks,
-                              91 min); own checks on the
-                              ECO's layout passed, nothing pending;
-                              figures recorded
-``make handoff``              hand-off folder of release 1.2        under 1 min
-                              written again from the built views
-``signoff run`` with          not run in that session; made in the  91 min
-``--release``, 4 jobs, its    next, on r12's layout, in a clone of
-own output folder, on the     ``c46851a`` after ``make eco-views``
-ECO's configuration           had applied its bench patch: SIGNOFF
-                              PASS, 30 checks, the record check
-                              against r12's figures among them,
-                              every figure equal to r12's
-============================= ===================================== ==============
++-------------------------------+---------------------------------------+----------------+
+| Command                       | Result                                | Time           |
++===============================+=======================================+================+
+| ``make signoff``              | release 1.1 to GDS, the ECO, its      | 210 min        |
+| with ``SIGNOFF_RECORD``       | views, timing and power reports;      |                |
+| set to ``--record``           | SIGNOFF PASS on the ECO's             |                |
+|                               | configuration (29 checks, 83 min)     |                |
+|                               | and on 1.1's (28 checks,              |                |
+|                               | 91 min); own checks on the            |                |
+|                               | ECO's layout passed, nothing pending; |                |
+|                               | figures recorded                      |                |
++-------------------------------+---------------------------------------+----------------+
+| ``make handoff``              | hand-off folder of release 1.2        | under 1 min    |
+|                               | written again from the built views    |                |
++-------------------------------+---------------------------------------+----------------+
+| ``signoff run`` with          | not run in that session; made in the  | 91 min         |
+| ``--release``, 4 jobs, its    | next, on r12's layout, in a clone of  |                |
+| own output folder, on the     | ``c46851a`` after ``make eco-views``  |                |
+| ECO's configuration           | had applied its bench patch: SIGNOFF  |                |
+|                               | PASS, 30 checks, the record check     |                |
+|                               | against r12's figures among them,     |                |
+|                               | every figure equal to r12's           |                |
++-------------------------------+---------------------------------------+----------------+
 
 The commits after ``7ad4430`` change documents, run records and excerpts,
 a reading aid in ``scripts/``, and the bench patch's test plan and file
 list, which the sign-off command does not read. The run record is r12 (run
 table and record in ``runs/``), and its figures are recorded in
-``runs/signoff.csv`` under both configurations' names.
+``runs/signoff.csv`` under both configurations' names. CI (``.ci/run`` in a
+clean clone with an empty home) passed on commit ``54757e6`` in 20 minutes.
+The commits after it, up to ``6b23bec``, change the reading aid's print
+loop and the r12 record, which CI does not run.
 
-2.4 Open in 1.2
+3.4 Open in 1.2
 ---------------
 
 - Setup at SS in sign-off fell from +42.0 to +17.5 ps, on the path through
   the new gate of ``fab_awready``.
 - The reset window case cannot see the masks of ``aes_tx_ready`` and
   ``fab_awready`` and sees those of the ingress and the response channel
-  only in part (IDE slice design review, findings H7 and H8). The mask's
-  asynchronous fall into unit logic (H5) rests on reasoning alone.
-- The items open in 1.1 (section 3.4) and 1.0 (section 4.3) stay open, but
+  only in part (IDE slice design review, findings H7 and H8). Those masks
+  rest on the equivalence proof against the patched RTL and on reading.
+- The mask falls asynchronously with ``rst_n`` and now enters unit logic
+  and six clock gate enables. A flop or gate latch that it meets at an
+  edge can go metastable before the reset reaches it (finding H5). This
+  rests on reasoning alone, and no simulation with delays was run.
+- The interface now states two behaviours of releases 1.0 and 1.1 that the
+  ECO's review found. Cancels in the first cycles after ``rst_n`` rises are
+  ignored, and a core register write cut by ``rst_n`` may take effect even
+  where it ends with ``apb_pslverr`` (findings H1 and H2). The RTL is
+  unchanged there.
+- The mutant survivors of section 5.3 are the same on the patched RTL as
+  on 1.1.
+- 6 of the 75,295 compare points of the sign-off's rtl check, in the GHASH
+  multiplier, rest on random simulation and not on proof (7 in r11).
+- The items open in 1.1 (section 4.4) and 1.0 (section 5.3) stay open, but
   for the idle macro target, which was withdrawn.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The table lists what changed from release 1.0 and what it gained.
 
-================================== ==========================================================
-Change                             Effect
-================================== ==========================================================
-Leaf clock gate in each SRAM       a macro sees a clock edge only in a cycle that reads or
-wrapper, enabled by its select     writes it, so macro Liberty power fell from 36.2 to
-                                   8.647 mW at full load and from 33.9 to
-                                   3.189 mW at quarter load
-Scan chains keep each clock net's  hold repair cells fell from 12,117 to 2,897, 10,994 to
-flops together                     1,514 of them on scan-shift hops
-Scan swap leaves the macro gates'  in shift a macro is clocked only where its select is high,
-test pins low                      as the RTL and the specification give it
-Own checks                         macro Liberty power at part load, the hold repair cells,
-                                   and a harness of the gated wrappers
-Routed timing reports              each macro's clock arrival against the register mean, and
-                                   the worst paths of each macro group
-================================== ==========================================================
++------------------------------------+------------------------------------------------------------+
+| Change                             | Effect                                                     |
++====================================+============================================================+
+| Leaf clock gate in each SRAM       | a macro sees a clock edge only in a cycle that reads or    |
+| wrapper, enabled by its select     | writes it, so macro Liberty power fell from 36.2 to        |
+|                                    | 8.647 mW at full load and from 33.9 to                     |
+|                                    | 3.189 mW at quarter load                                   |
++------------------------------------+------------------------------------------------------------+
+| Scan chains keep each clock net's  | hold repair cells fell from 12,117 to 2,897, 10,994 to     |
+| flops together                     | 1,514 of them on scan-shift hops                           |
++------------------------------------+------------------------------------------------------------+
+| Scan swap leaves the macro gates'  | in shift a macro is clocked only where its select is high, |
+| test pins low                      | as the RTL and the specification give it                   |
++------------------------------------+------------------------------------------------------------+
+| Own checks                         | macro Liberty power at part load, the hold repair cells,   |
+|                                    | and a harness of the gated wrappers                        |
++------------------------------------+------------------------------------------------------------+
+| Routed timing reports              | each macro's clock arrival against the register mean, and  |
+|                                    | the worst paths of each macro group                        |
++------------------------------------+------------------------------------------------------------+
 
-3.2 Targets
+4.2 Targets
 -----------
 
 The table gives the targets of release 1.1 with the figures of r11 beside
@@ -200,27 +341,29 @@ and the gates left no clock or switching power. No clock or enable can
 lower leakage, and the kit has no power switch cell and the macros no sleep
 pin, so the item stands in ``signoff/pending`` with its figure.
 
-3.3 Release run
+4.3 Release run
 ---------------
 
 The release run was made in a fresh clone of commit ``be64b19`` with an
 empty build folder, with the commands below one after the other. The table
 gives each with its result and wall time.
 
-============================= ==================================== ==============
-Command                       Result                               Time
-============================= ==================================== ==============
-``make signoff``              synthesis to GDS, hand-off timing    112 min
-with ``SIGNOFF_RECORD``       and power reports, SIGNOFF PASS
-set to ``--record``           (28 checks), own checks passed but
-                              the pending idle macro power,
-                              figures recorded
-``make handoff``              hand-off folder written again from   under 1 min
-                              the built views and reports
-``signoff run`` with          SIGNOFF PASS, 29 checks passed,      82 min
-``--release``, 4 jobs, its    record check against the figures
-own output folder             just written
-============================= ==================================== ==============
++-------------------------------+--------------------------------------+----------------+
+| Command                       | Result                               | Time           |
++===============================+======================================+================+
+| ``make signoff``              | synthesis to GDS, hand-off timing    | 112 min        |
+| with ``SIGNOFF_RECORD``       | and power reports, SIGNOFF PASS      |                |
+| set to ``--record``           | (28 checks), own checks passed but   |                |
+|                               | the pending idle macro power,        |                |
+|                               | figures recorded                     |                |
++-------------------------------+--------------------------------------+----------------+
+| ``make handoff``              | hand-off folder written again from   | under 1 min    |
+|                               | the built views and reports          |                |
++-------------------------------+--------------------------------------+----------------+
+| ``signoff run`` with          | SIGNOFF PASS, 29 checks passed,      | 82 min         |
+| ``--release``, 4 jobs, its    | record check against the figures     |                |
+| own output folder             | just written                         |                |
++-------------------------------+--------------------------------------+----------------+
 
 The commits after ``be64b19`` change documents, run records and excerpts,
 and one refactor of the own checks' dump reader. ``make checks`` was run
@@ -228,23 +371,27 @@ again on the r11 layout from the release commit and gave the same result
 lines. The run record is r11 (run table and record in ``runs/``), and its
 figures are recorded in ``runs/signoff.csv``.
 
-3.4 Open in 1.1
+4.4 Open in 1.1
 ---------------
 
 - The idle macro power target (0.5 mW) was missed at 1.418 mW, the macros'
   Liberty leakage, and stood in ``signoff/pending``. Release 1.2 withdrew
-  it (section 2.2).
-- By the hold cell check's rule, 2,091 of the 2,897 hold cells are needed
-  by no mode and corner on the routed parasitics. No run removed them, and
-  hold at FF is +2.2 ps in sign-off.
+  it (section 3.2).
+- By the hold cell check's rule, 2,091 of the 2,897 hold cells of r11 are
+  needed by no mode and corner on the routed parasitics. The rule leaves
+  out the change of load and slew that taking them out would bring. No run
+  removed them, and hold at FF is +2.2 ps in sign-off (r11) and +2.3 ps
+  (r12).
 - The clock tree of r11 is one buffer level deeper on the mean register
-  path than r10's with the same settings (0.42 ns latency at SS in
-  sign-off), and the cause was not traced.
-- The items open in 1.0 (section 4.3) stay open, but the worst setup path
+  path than r10's with the same settings, and the cause was not traced.
+  Sign-off read a latency of 0.424 ns and a skew of 50.1 ps at SS in r11.
+  The ECO of r12 left the tree unchanged, and r12's routed timing report
+  gives 423.4 ps and 51.6 ps (``clk``, SS).
+- The items open in 1.0 (section 5.3) stay open, but the worst setup path
   no longer starts at an SRAM, and global routing leaves 396 tracks of
   overflow, which the detailed router clears.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 of ``ide_slice`` is the frozen RTL laid out on the 3:2 die and
@@ -268,36 +415,38 @@ Release bars            SIGNOFF PASS, 29 checks passed, the record check
 Own checks              all passed
 ======================= ======================================================
 
-4.1 Release run
+5.1 Release run
 ---------------
 
 The release run was made in a fresh clone of commit ``385d770`` with the
 commands below, one after the other. The table gives each with its result
 and wall time.
 
-============================= ==================================== ==============
-Command                       Result                               Time
-============================= ==================================== ==============
-``make signoff``              synthesis to GDS, hand-off timing    108 min
-with ``SIGNOFF_RECORD``       and power reports, SIGNOFF PASS,
-set to ``--record``           own checks passed, figures recorded
-``make handoff``              hand-off folder written again from   under 1 min
-                              the built views and reports
-``signoff run`` with          SIGNOFF PASS, 29 checks passed,      84 min
-``--release``, 4 jobs, its    record check against the figures
-own output folder             just written, nothing pending
-============================= ==================================== ==============
++-------------------------------+--------------------------------------+----------------+
+| Command                       | Result                               | Time           |
++===============================+======================================+================+
+| ``make signoff``              | synthesis to GDS, hand-off timing    | 108 min        |
+| with ``SIGNOFF_RECORD``       | and power reports, SIGNOFF PASS,     |                |
+| set to ``--record``           | own checks passed, figures recorded  |                |
++-------------------------------+--------------------------------------+----------------+
+| ``make handoff``              | hand-off folder written again from   | under 1 min    |
+|                               | the built views and reports          |                |
++-------------------------------+--------------------------------------+----------------+
+| ``signoff run`` with          | SIGNOFF PASS, 29 checks passed,      | 84 min         |
+| ``--release``, 4 jobs, its    | record check against the figures     |                |
+| own output folder             | just written, nothing pending        |                |
++-------------------------------+--------------------------------------+----------------+
 
 The run record is r10 (run table and record in ``runs/``). Its figures are
 recorded in ``runs/signoff.csv``, and the check lines, own checks, timing
 summaries and power tables are committed in ``runs/`` as excerpts of the
 run.
 
-4.2 Closed in 1.0
+5.2 Closed in 1.0
 -----------------
 
 Every target of the specification is met on r10. The table gives the main
-figures; the README gives the full list.
+figures, and the run record r10 and its excerpts give the rest.
 
 ================================ ============================================
 Figure                           r10
@@ -313,7 +462,7 @@ Idle and quarter-load ratios     10.42% and 37.60% (limits 12% and 40%)
 SLVT share, gated flops          5.03%, 98.92%
 ================================ ============================================
 
-4.3 Open in 1.0
+5.3 Open in 1.0
 ---------------
 
 Nothing was on the pending list. The items below were known and stayed open.
@@ -332,34 +481,49 @@ Nothing was on the pending list. The items below were known and stayed open.
 - The clock tree of r10 is one buffer level deeper than r09's with the same
   settings, and global routing leaves 380 tracks of overflow that the
   detailed router clears.
+- The egress leaves W beats idle inside back-to-back bursts after
+  hold-bank conflicts (finding M2), about 2.7% of them by the figure first
+  given with the targets of runs r05 and r06, which no run record holds.
+  Throughput stays at 100% (r12, sign-off goals).
 - No mirrored or rotated placement of the block was built or checked.
 
-5. Hand-off folder
+6. Hand-off folder
 ==================
 
-``make handoff`` writes ``build/ide_slice_eco/handoff/``, the views of the
-release 1.2 layout, with a SHA-256 list of its files. The table lists what it holds.
+``make handoff`` writes ``build/ide_slice/handoff/``, the views of the
+layout that main builds, with a SHA-256 list of its files. At the commits
+of release 1.2 it wrote ``build/ide_slice_eco/handoff/`` from the ECO's
+layout, with the same files. The table lists what it holds.
 
-============================================ ==============================================
-File                                         Contents
-============================================ ==============================================
-``ide_slice.gds``                            layout, standard cells merged, SRAMs as empty
-                                             cells
-``ide_slice.lef``                            abstract for the top level
-``ide_slice.v``, ``ide_slice.def``           routed netlist and design
-``ide_slice_SS.lib``, ``ide_slice_FF.lib``   timing models, one corner a session
-``ide_slice_SS.spef``, ``ide_slice_FF.spef`` extracted parasitics
-``ide_slice_func.sdc``, ``_scan.sdc``        constraints of the two modes
-``timing/``                                  for each mode at SS and FF: slack by clock
-                                             group, worst 20 setup and hold paths,
-                                             clock latency by stage and skew, slew,
-                                             capacitance and fanout limits, a summary
-``ide_slice_power_workload.rpt``,            power by group of each workload with its
-``_idle.rpt``, ``_quarter.rpt``              window, source run and annotated pins
-``ide_slice_power_ratios.rpt``,              the two ratios and the summary tables
-``ide_slice_power.rst``
-``SHA256SUMS``                               checksums of every file above
-============================================ ==============================================
++----------------------------------------------+------------------------------------------------+
+| File                                         | Contents                                       |
++==============================================+================================================+
+| ``ide_slice.gds``                            | layout, standard cells merged, SRAMs as empty  |
+|                                              | cells                                          |
++----------------------------------------------+------------------------------------------------+
+| ``ide_slice.lef``                            | abstract for the top level                     |
++----------------------------------------------+------------------------------------------------+
+| ``ide_slice.v``, ``ide_slice.def``           | routed netlist and design                      |
++----------------------------------------------+------------------------------------------------+
+| ``ide_slice_SS.lib``, ``ide_slice_FF.lib``   | timing models, one corner a session            |
++----------------------------------------------+------------------------------------------------+
+| ``ide_slice_SS.spef``, ``ide_slice_FF.spef`` | extracted parasitics                           |
++----------------------------------------------+------------------------------------------------+
+| ``ide_slice_func.sdc``, ``_scan.sdc``        | constraints of the two modes                   |
++----------------------------------------------+------------------------------------------------+
+| ``timing/``                                  | for each mode at SS and FF: slack by clock     |
+|                                              | group, worst 20 setup and hold paths,          |
+|                                              | clock latency by stage and skew, slew,         |
+|                                              | capacitance and fanout limits, a summary       |
++----------------------------------------------+------------------------------------------------+
+| ``ide_slice_power_workload.rpt``,            | power by group of each workload with its       |
+| ``_idle.rpt``, ``_quarter.rpt``              | window, source run and annotated pins          |
++----------------------------------------------+------------------------------------------------+
+| ``ide_slice_power_ratios.rpt``,              | the two ratios and the summary tables          |
+| ``ide_slice_power.rst``                      |                                                |
++----------------------------------------------+------------------------------------------------+
+| ``SHA256SUMS``                               | checksums of every file above                  |
++----------------------------------------------+------------------------------------------------+
 
 The pin order for the top level is committed in ``doc/pin_order.rst``,
 generated from the layout, and ``make signoff`` stops while it differs from

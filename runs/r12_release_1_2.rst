@@ -21,7 +21,7 @@ ECO's configuration with 29 checks passed in 83 minutes, the frozen check
 and the ECO's goals among them, and on the 1.1 configuration with 28
 checks passed in 91 minutes. Every own check passed on the ECO's
 layout with ``signoff/pending`` empty. The release bars run on the ECO's
-configuration followed on the same layout (section 6) and ended SIGNOFF
+configuration followed on the same layout (section 7) and ended SIGNOFF
 PASS with 30 checks passed, the record check among them.
 
 1. Plan
@@ -311,7 +311,73 @@ settings for unknowns resolve differently, and the macro gates of release
 parasitics the ratios would read 9.97% and 36.70% in place of 9.86% and
 36.59%.
 
-6. Release bars
+6. Sign-off checks
+==================
+
+The whole sign-off command ran twice in r12 (``make signoff``, 4 jobs), on
+the ECO's configuration (``signoff/ide_slice_eco.toml``, 83 minutes) and on
+the 1.1 configuration (``signoff/ide_slice.toml``, 91 minutes). The table
+gives the checks of the ECO's run.
+
+=============== ===========================================================
+Check           Result
+=============== ===========================================================
+lock            pass, ``rtl/`` and ``tb/`` equal to the locked 1.1 copies
+size            pass, 91,407 logic cells of the patched synthesis
+design          pass
+bench           pass, 16 items, the reset window case among them
+coverage        pass, 99.5% of lines and 96.7% of branches
+mutants         pass, 27 of 30 and 17 of 20
+gatesim         pass, 24 items, every run on both netlists
+equiv           pass, the ECO's netlist against the patched RTL's synthesis
+rtl             pass
+structure       pass
+crossings       pass
+placement       pass
+frozen          pass, ports, pins, pin order, outline, clock tree and
+                placement of the 1.1 layout unchanged
+goals           pass, 9 cells added (at most 9), 0 removed, 0 moved, 22
+                nets rerouted (at most 24), 72.7 mW (at most 80)
+grid            pass
+macros          pass
+lvs             pass
+electrical      pass
+parasitics      pass
+corners         pass
+slack           pass, 48 items
+power           pass, 72.7 mW on the workload
+ir              pass
+drc             pass, 0 violations
+routing         pass
+clocks          pass
+sdc             pass
+constrained     pass
+exceptions      pass
+antenna         not applicable, the kit has no antenna rules
+rebuilt         not applicable
+levels          not applicable
+faults          not applicable
+record          figures written to ``runs/signoff.csv``, not compared
+=============== ===========================================================
+
+The 1.1 configuration's run passed the 28 checks of r11 with the same
+figures (+42.0 ps setup, +2.2 ps hold, 72.9 mW) and ended SIGNOFF PASS.
+The ECO's run printed the notes below. The SRAM timing views are
+typical only, so paths through them are estimates. The DRC deck runs on a
+drawn sample of the die's windows (111 of 551). The kit has no LVS deck, so
+the GDS's metal and vias were traced to the cells' pins. Macro power is
+what Liberty and the specification state. 6 of the 75,295 compare points
+of the rtl check, in the GHASH multiplier, rest on random simulation and
+not on proof (7 in r11).
+
+The check lines are in ``signoff_eco_r12_excerpt.txt`` and
+``signoff_r12_excerpt.txt``, and those of the release bars (section 7) in
+``signoff_release_r12_excerpt.txt``. The ECO script's report is in
+``eco_r12_excerpt.txt``, the own checks' results in
+``checks_r12_excerpt.txt`` and the routed timing summaries in
+``timing_r12_excerpt.txt``.
+
+7. Release bars
 ===============
 
 The release bars run on the ECO's configuration (``signoff run
@@ -333,7 +399,7 @@ rerouted, mutants 27 of 30 and 17 of 20, coverage 99.5% and 96.7%. Antenna,
 rebuilt, levels and faults had nothing to judge, as in r12. The check lines
 are in ``signoff_release_r12_excerpt.txt``.
 
-7. Not run or open
+8. Not run or open
 ==================
 
 - Setup at SS in sign-off fell from +42.0 to +17.5 ps, and the worst path
