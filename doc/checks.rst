@@ -64,15 +64,10 @@ Chain list ``build/ide_slice/place/scan_chains.txt``   the same
 Results    ``build/ide_slice/checks/final/``           ``build/ide_slice/checks/place/``
 ========== =========================================== =======================================
 
-Since release 1.2 ``make signoff`` runs the checks on the ECO's layout
-(``make eco-checks``). They read the same files under
-``build/ide_slice_eco/`` and the chain list of the 1.1 placement, since the
-ECO changes no chain. The four-state RTL check reads the patched RTL, and
-the macro clock gate check the SRAM wrappers, which the patch leaves as they
-are. The testbench runs on the netlist take the
-bench files and macro models of ``tb/``, unpatched, because the bench patch
-adds only the reset window case, which those runs do not use, and macro
-models that report to a package that the own harnesses do not compile.
+Release 1.2 ran these checks on the ECO's layout in its own build folder.
+Since the merge of release 1.3 they read the one build of the table again,
+and the testbench runs on the netlist take the bench files and macro models
+of ``tb/``, which now hold the reset window case and the macro watch package.
 
 3. Checks
 =========
@@ -262,8 +257,9 @@ Section Content
 4.1 Release 1.2
 ---------------
 
-The figures below come from ``make eco-checks`` in the release run r12, on
-the ECO's routed layout, with the chain list of the 1.1 placement and the
+The figures below come from the own checks of the ECO's layout in the
+release run r12 (``make eco-checks`` of that release), on the ECO's routed
+layout, with the chain list of the 1.1 placement and the
 patched RTL. The table gives them.
 
 ===================== ===================================================== =======

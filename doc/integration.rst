@@ -7,8 +7,9 @@ IDE slice integration notes
 
 ``ide_slice`` is delivered as a hard block for the top level of the PCIe
 host port, which places four of them. ``make handoff`` builds the views and
-reports of the release 1.2 layout into ``build/ide_slice_eco/handoff/`` with a
-SHA-256 list of its files. The table lists them.
+reports of the layout into ``build/ide_slice/handoff/`` with a SHA-256 list
+of its files. The figures below are those of release 1.2 (run r12) until the
+release 1.3 layout replaces them. The table lists them.
 
 ============================== ==================================================
 File                           Contents
