@@ -234,7 +234,9 @@ cells add there, is below zero. The added delay is the sum of the cells'
 early delays, so the rule leaves out the change of load and slew that taking
 a chain out would bring. ``hold_cells.py`` then checks that the four sessions
 found the same chains and writes ``hold_cells.rpt``, whose sections are
-listed in the table. The check has no limit.
+listed in the table. The check fails when the layout holds more than 1,200
+hold cells, the bound of release 1.3. It was seen to fail on the r12 layout,
+which holds 2,897.
 
 ======= ======================================================================
 Section Content
@@ -250,6 +252,19 @@ Section Content
         with and without hold cells, and whether the two share a clock gate
 7       every chain with its worst slack and added delay by mode and corner
 ======= ======================================================================
+
+3.10 Clock budget
+-----------------
+
+``check_clock_budget.py`` reads the routed clock reports of the ``func``
+mode (``make timing-reports``) and bounds the ``clk`` register latency and
+skew at SS. Latency is the mean over the registers of the midpoint between
+early and late arrival, and skew is the spread of those midpoints, as the
+integration notes hand them to the top level. The bounds are 360 ps and
+51.6 ps, the targets of release 1.3, and the FF figures are reported without
+a bound. The check fails on a report without either line for ``clk`` and
+when no SS report was read. It was seen to fail on the r12 report (423.4 ps)
+and on a copy of it without the latency line.
 
 4. Results
 ==========

@@ -5,7 +5,7 @@
 include tools/checks_tools.mk
 
 .PHONY: checks check-vt check-clock-gating check-clock-tree check-scan-shift check-xprop \
-  check-xprop-netlist check-sram-enables check-power check-macro-gates hold-cells
+  check-xprop-netlist check-sram-enables check-power check-macro-gates hold-cells check-clock-budget
 
 #------------------------------------------------------------------------------
 # Limits
@@ -18,6 +18,14 @@ QUARTER_LIMIT_PCT := 40
 # macro views may remain, which the power check reads from these files.
 MACRO_QUARTER_LIMIT_MW := 6
 MACRO_LIB_FILES        := $(foreach macro,$(MACROS),$(filter %/$(macro).lib,$(LIB_FILES)))
+
+# Register latency and skew of clk at SS in the func mode, from the routed
+# timing reports (mean and spread of the midpoints of early and late arrival)
+CLOCK_LATENCY_LIMIT_PS := 360
+CLOCK_SKEW_LIMIT_PS    := 51.6
+
+# Hold repair cells in the routed layout
+HOLD_CELL_LIMIT := 1200
 
 # Power is only judged when the dumps set the activity of nearly every pin
 ANNOTATED_LIMIT_PCT := 95
@@ -46,7 +54,7 @@ CLOCK_MUX_PATTERN := *u_apb_clock_mux*
 results = python3 scripts/own_results.py $(1) $$status --pending signoff/pending
 
 checks: check-vt check-clock-gating check-clock-tree check-scan-shift check-xprop check-xprop-netlist \
-  check-sram-enables check-power check-macro-gates hold-cells
+  check-sram-enables check-power check-macro-gates hold-cells check-clock-budget
 
 #------------------------------------------------------------------------------
 # Cells and clocks of the layout
@@ -67,6 +75,13 @@ check-clock-tree: $(CHECK_DEF)
 	@DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) CLOCK_MUX_PATTERN='$(CLOCK_MUX_PATTERN)' \
 	  $(call layout,scripts/check_clock_tree.tcl,$(CHECK_DIR)/clock_tree.log); \
 	  status=$$?; $(call results,$(CHECK_DIR)/clock_tree.log)
+
+# The routed timing reports exist for the final layout alone
+check-clock-budget: $(TIMING_REPORTS)
+	@mkdir -p $(CHECK_DIR)
+	@python3 scripts/check_clock_budget.py $(foreach run,$(filter func_%,$(TIMING_RUNS)),$(run)=$(TIMING_DIR)/$(run).clock.rpt) \
+	  --judge func_SS --latency-limit-ps $(CLOCK_LATENCY_LIMIT_PS) --skew-limit-ps $(CLOCK_SKEW_LIMIT_PS) \
+	  > $(CHECK_DIR)/clock_budget.log 2>&1; status=$$?; $(call results,$(CHECK_DIR)/clock_budget.log)
 
 #------------------------------------------------------------------------------
 # Simulations of the netlist
@@ -154,7 +169,7 @@ $(HOLD_REPORT): $(ACTIVITY_DIR)/passed $(CHECK_DEF) $(HOLD_SPEFS) $(SDC) $(SCAN_
 	  SPEF=$(if $(CHECK_SPEF),$(subst _SS.spef,_$(word 2,$(subst _, ,$(scene))).spef,$(CHECK_SPEF))) \
 	  DATA_FILE=$(HOLD_DIR)/$(scene).tsv ACTIVITY_DIR=$(ACTIVITY_DIR) ACTIVITY_SCOPE=$(ACTIVITY_SCOPE) \
 	  $(call timing_session,scripts/hold_cells.tcl,$(HOLD_DIR)/$(scene).log);) true
-	@python3 scripts/hold_cells.py $(HOLD_DIR) --report $@ --design $(DESIGN) > $(HOLD_LOG) 2>&1 || { \
+	@python3 scripts/hold_cells.py $(HOLD_DIR) --report $@ --design $(DESIGN) --limit $(HOLD_CELL_LIMIT) > $(HOLD_LOG) 2>&1 || { \
 	  grep -hE '^FAIL ' $(HOLD_DIR)/*.log $(HOLD_LOG) || tail -n 20 $(HOLD_LOG); exit 1; }
 
 hold-cells: $(HOLD_REPORT)

@@ -145,7 +145,7 @@ def need_class(func, scan):
 #------------------------------------------------------------------------------
 # Report
 #------------------------------------------------------------------------------
-def report(design, figures, scenes):
+def report(design, figures, scenes, limit):
     loaded = {name: Scene(name, records) for name, records in scenes.items()}
     same = all(loaded[name].structure == loaded["func_SS"].structure for name in SCENES)
     result(same, "sessions.agree", "the four sessions found the same chains and ends" if same
@@ -170,6 +170,8 @@ def report(design, figures, scenes):
                                                                  if unpriced else ""))
     if unpriced:
         return None
+    result(len(cells) <= limit, "count.hold_cells",
+           f"{len(cells)} hold cells, " + ("at most" if len(cells) <= limit else "over") + f" {limit}")
 
     # Need of each chain by mode and corner
     margins = {name: {first: loaded[name].margin(first) for first in chains} for name in SCENES}
@@ -382,6 +384,7 @@ def main():
     parser.add_argument("folder", help="folder of the sessions' logs and data")
     parser.add_argument("--report", required=True)
     parser.add_argument("--design", required=True)
+    parser.add_argument("--limit", type=int, required=True, help="hold repair cells allowed")
     args = parser.parse_args()
 
     # Every session ran to its end and passed
@@ -404,7 +407,7 @@ def main():
     if missing:
         raise Unreadable(f"the session logs give no {', '.join(missing)}")
 
-    out = report(args.design, figures, scenes)
+    out = report(args.design, figures, scenes, args.limit)
     if out is None:
         return
     with open(args.report, "w") as channel:
