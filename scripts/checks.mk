@@ -225,3 +225,32 @@ check-macro-gates: $(MACRO_GATE_SOURCE)
 	  > $(MACRO_GATE_DIR)/files.f
 	@$(call four_state_sim,$(MACRO_GATE_DIR)/files.f,ide_macro_gate_tb,$(MACRO_GATE_DIR)/sim.log); \
 	  $(call xprop_results,$(MACRO_GATE_DIR)/sim.log,$(MACRO_GATE_DIR)/macro_gates.log)
+
+#------------------------------------------------------------------------------
+# Clock paths, a reading aid
+#------------------------------------------------------------------------------
+# Not a check: it prints the clock paths level by level and stops on a
+# missing file or net. CLOCK_PATHS_STAGE=cts reads the tree stage with the
+# placement estimate, and any database and SPEF can be named instead.
+# TRACE_PINS in the environment adds clock pins to trace by name, since
+# register names hold dollar signs that make would expand.
+.PHONY: clock-paths
+
+CLOCK_PATHS_STAGE ?= final
+CLOCK_PATHS_CLOCK ?= clk
+CLOCK_PATHS_DIR   ?= $(BUILD)/clock_paths/$(CLOCK_PATHS_STAGE)
+ifeq ($(CLOCK_PATHS_STAGE),final)
+CLOCK_PATHS_DB    ?= $(ECO_DB)
+CLOCK_PATHS_SPEF  ?= $(FINAL_DIR)/$(DESIGN)_SS.spef
+else
+CLOCK_PATHS_DB    ?= $(BUILD)/$(CLOCK_PATHS_STAGE)/$(DESIGN).odb
+CLOCK_PATHS_SPEF  ?=
+endif
+
+clock-paths: $(CLOCK_PATHS_DB) $(CLOCK_PATHS_SPEF)
+	@mkdir -p $(CLOCK_PATHS_DIR)
+	@OUT_DIR=$(CLOCK_PATHS_DIR) DB=$(CLOCK_PATHS_DB) SPEF=$(CLOCK_PATHS_SPEF) PARASITICS=placement \
+	  MODE_SDC=$(SDC) CORNER=SS CLOCK=$(CLOCK_PATHS_CLOCK) \
+	  $(call timing_session,scripts/clock_paths.tcl,$(CLOCK_PATHS_DIR)/clock_paths.log) \
+	  || { tail -n 20 $(CLOCK_PATHS_DIR)/clock_paths.log; exit 1; }
+	@head -n 16 $(CLOCK_PATHS_DIR)/clock_paths_$(CLOCK_PATHS_CLOCK).rpt
