@@ -21,6 +21,40 @@ buffer_ports -outputs -buffer_cell $output_port_buffer
 detailed_placement
 
 #------------------------------------------------------------------------------
+# Macro gates
+#------------------------------------------------------------------------------
+# A gate in an SRAM wrapper clocks one macro. Balanced like any other gate,
+# it gets a root buffer of its own in front of the macro and must be reached
+# a buffer and a gate delay ahead of the registers. As a leaf of the tree it
+# is balanced like a register and drives its macro directly.
+set macro_gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set macros 0
+  set others 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      incr macros
+    } else {
+      incr others
+    }
+  }
+  if {$macros > 0 && $others == 0} {
+    lappend macro_gates [$inst getName]
+  }
+}
+if {[llength $macro_gates] == 0} {
+  error "no gates that clock only macros"
+}
+puts "[llength $macro_gates] macro gates as leaves of the tree"
+set_cts_config -leaf_gates [get_cells $macro_gates]
+
+#------------------------------------------------------------------------------
 # Trees
 #------------------------------------------------------------------------------
 clock_tree_synthesis \
