@@ -187,8 +187,10 @@ set macro_extra_power {
 set dont_use_patterns      {*x1p*_ASAP7* *xp*_ASAP7* ICG*DC_ASAP7*}
 set dont_use_exceptions    {HB*}
 
-# Slacks aimed past zero, for what the later stages take away
-set setup_margin           10
+# Slacks aimed past zero, for what the later stages take away. Setup aims
+# past the release's +42 ps at SS in sign-off, which the tree stage's repair
+# otherwise leaves on the window banks' compare path.
+set setup_margin           50
 set hold_margin            5
 
 #------------------------------------------------------------------------------
