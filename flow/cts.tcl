@@ -75,16 +75,15 @@ read_modes
 #------------------------------------------------------------------------------
 # Timing repair
 #------------------------------------------------------------------------------
+# Hold is not repaired on the tree. The cells chosen here on estimated wires
+# were mostly found unneeded on the routed design, because the setup repair
+# at global routing resizes the paths again and each pass padded ends that
+# already met hold.
 estimate_parasitics -placement
 report_tns_summary cts_before_repair
 
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-
-# Delay cells on nets into two macros break the slew limit, and resizing
-# them takes back some of their delay, so hold is repaired once more.
 repair_design
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -30,13 +30,33 @@ set setup_slack [expr {1e12 * [sta::worst_slack_cmd max]}]
 set hold_slack  [expr {1e12 * [sta::worst_slack_cmd min]}]
 set limits      [limit_violations]
 set markers     [route_violations [file join [require_env IN_DIR] reports detail_route_drc.rpt]]
-set needed [expr {$setup_slack < 0 || $hold_slack < 0 || $limits > 0 || $markers > 0}]
+set needed [expr {$setup_slack < 0 || $hold_slack < $eco_hold_margin || $limits > 0 || $markers > 0}]
 puts [format "ECO: setup %.1f ps, hold %.1f ps, %d limit violations, %d router markers" \
   $setup_slack $hold_slack $limits $markers]
 
 #------------------------------------------------------------------------------
 # Repair
 #------------------------------------------------------------------------------
+# Hold uncertainty of every clock in both modes, raised by extra ps over the
+# value that the mode's constraints set
+proc sdc_hold_uncertainty {sdc} {
+  set channel [open $sdc]
+  set values [regexp -all -inline -line {^\s*set_clock_uncertainty\s+-hold\s+([0-9.]+)\s} [read $channel]]
+  close $channel
+  set values [lsort -unique [lmap {line value} $values {set value}]]
+  if {[llength $values] != 1} {
+    error "$sdc sets [llength $values] different hold uncertainties"
+  }
+  return $values
+}
+
+proc set_hold_uncertainty {extra} {
+  foreach {mode sdc} [list scan [require_env SCAN_SDC] func [require_env SDC]] {
+    set_mode $mode
+    set_clock_uncertainty -hold [expr {[sdc_hold_uncertainty $sdc] + $extra}] [all_clocks]
+  }
+}
+
 # Each net's pins, places and cells before the repair, so that the wires of
 # every net that the repair touched can be taken out afterwards
 proc net_signatures {} {
@@ -57,17 +77,29 @@ proc net_signatures {} {
 }
 
 set touched 0
+set cells_added 0
 if {$needed} {
   guard_macro_pins
   remove_fillers
   set before [net_signatures]
 
+  set cells_before [llength [$block getInsts]]
+
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin
+
+  # The repair pads every end that meets a hold margin of zero or more by a
+  # few ps, which took about 2,000 cells on this design. The margin is added
+  # to the hold uncertainty of both modes instead, and the repair aims just
+  # under zero, where it pads nothing.
+  set_hold_uncertainty $eco_hold_margin
+  repair_timing -hold -hold_margin -0.01
+  set_hold_uncertainty 0
   detailed_placement
   global_route -end_incremental
+
+  set cells_added [expr {[llength [$block getInsts]] - $cells_before}]
 
   dict for {name pins} [net_signatures] {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
@@ -108,6 +140,6 @@ if {$needed} {
 } else {
   set violations "not rerouted"
 }
-write_report eco_changes.txt [format "Repair needed        %s\nNets rerouted        %d\nRouter violations    %s" \
-  [expr {$needed ? "yes" : "no"}] $touched $violations]
+write_report eco_changes.txt [format "Repair needed        %s\nCells added          %d\nNets rerouted        %d\nRouter violations    %s" \
+  [expr {$needed ? "yes" : "no"}] $cells_added $touched $violations]
 report_stage eco

@@ -187,11 +187,15 @@ set macro_extra_power {
 set dont_use_patterns      {*x1p*_ASAP7* *xp*_ASAP7* ICG*DC_ASAP7*}
 set dont_use_exceptions    {HB*}
 
-# Slacks aimed past zero, for what the later stages take away. Setup aims
+# Setup slack aimed past zero, for what the later stages take away. It aims
 # past the release's +42 ps at SS in sign-off, which the tree stage's repair
 # otherwise leaves on the window banks' compare path.
 set setup_margin           50
-set hold_margin            5
+
+# Hold is repaired on extracted wires in the ECO stage. On global routes only
+# misses beyond this are repaired, up to it, so that the routes hold room for
+# the largest delay chains.
+set route_hold_margin      -20
 
 #------------------------------------------------------------------------------
 # Clock tree
