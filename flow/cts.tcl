@@ -20,6 +20,23 @@ buffer_ports -inputs  -buffer_cell $input_port_buffer
 buffer_ports -outputs -buffer_cell $output_port_buffer
 detailed_placement
 
+# A port whose net already ends at one buffer from placement gets no new one,
+# and the setup repair may later fold that buffer into logic. The buffer next
+# to each port is therefore kept as it is.
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr port_buffers
+  }
+}
+puts "port buffers kept: $port_buffers"
+
 #------------------------------------------------------------------------------
 # Macro gates
 #------------------------------------------------------------------------------
