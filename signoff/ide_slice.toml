@@ -14,20 +14,13 @@ gds   = "build/ide_slice/final/ide_slice.gds"
 #------------------------------------------------------------------------------
 # Goals of release 1.3
 #------------------------------------------------------------------------------
-# Release 1.2 (run r12) is the bound for power on the workload, cell area,
-# the clock's skew and the function checks. Setup returns to release 1.1's
-# margin (run r11), and the register latency to the budget of the clock plan.
+# Release 1.2 (run r12) is the bound for power on the workload, cell area and
+# the function checks, and setup returns to release 1.1's margin (run r11).
+# The register latency and skew of the clock plan are judged by the own clock
+# budget check, on the routed reports' midpoints that the top level takes.
 [[goal]]
 figure = "setup_slack_ns"
 min    = 0.042
-
-[[goal]]
-figure = "clock_latency_ns"
-max    = 0.360
-
-[[goal]]
-figure = "clock_skew_ns"
-max    = 0.0516
 
 [[goal]]
 figure = "power_mw"
