@@ -431,8 +431,15 @@ the cycles between ``rst_n`` falling and the reset reaching the unit a beat,
 read record or response that the port never accepted could enter, and an
 output beat that the port never showed counted as sent. The reset then
 cleared it, but a macro access could start at the first edge. Release 1.2
-adds the masks to the units as an ECO on the routed 1.1 layout (IDE slice
-releases, section 2).
+added the masks to the units as an ECO on the routed 1.1 layout, and release
+1.3 has them in the RTL (IDE slice releases, section 2).
+
+The masks of ``aes_tx_ready`` and ``fab_awready`` change nothing that a port
+or a macro shows, because a descriptor or address that the unit counts as
+sent in the reset is cleared with the unit before it reaches either (design
+review, finding H7). They are kept, so that each unit's accept equals the
+handshake that its port shows, as for the other four, and the setup target
+of release 1.3 is met with them in place (run r13).
 
 7. Power
 ========
