@@ -655,3 +655,125 @@ lookup, hold buffer, release, verdict and window units in full, ran no
 sign-off check and no equivalence proof, and simulated the AES and fabric
 cases only by reading. Its simulations ran on the patched RTL and on the 1.1
 RTL in a harness of their own, which the repository does not keep.
+
+6. Release 1.3 clock tree and hold repair
+=========================================
+
+Release 1.3 builds the layout again from the merged RTL. Its tree makes the
+eleven macro clock gates leaves of the tree, so that each gate drives its
+macro's clock pins directly where it drove a root buffer of its own before,
+and its flow repairs hold once, on extracted wires, keeps the buffer next to
+each port and aims the tree stage's setup repair at 50 ps. The change to the
+tree was reviewed by working the cases below through the clock plan, the
+macro views and the routed trial layouts T6 and T8 (run record of r13,
+section 3), with timing queries at SS, TT and FF in both modes. The r13
+figures were added from the same queries on the r13 layout. The table keeps
+the faults found (J rows) and the cases found sound (N rows).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 29 18
+
+   * - No.
+     - Failing or checked case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - The net from a macro gate to its macro is no tree net, so the slew
+       aim of 60 ps at SS does not hold there. The repair sized all eleven
+       gates to ICGx5 (SLVT), the largest gate that the flow allows, and
+       the tracker's two clock pins (50 fF) still read 87.2 ps at SS and
+       60.7 ps at TT in r13, the key sets 65.0 and 50.0 ps, the window banks
+       up to 59.2 and 44.2 ps. Release 1.2 read 43.5 ps at SS at the tracker,
+       behind two BUFx6f.
+     - major
+     - None in release 1.3. The pins lie within the macros' limit of
+       227 ps and their table range, whose clock-to-output and check values
+       do not change with slew, and the sign-off's limit of 60 ps at TT
+       counts the 24,374 register clock pins. A buffer behind the tracker's
+       gate would meet the aim but clocks the tracker about 25 ps later,
+       against 7.0 ps of hold into it at FF. Listed as open.
+     - timing queries of the review on r13 (not kept); open item of
+       release 1.3
+   * - J2
+     - One leaf net (a BUFx6f) drives the four window bank gates, which lie
+       85 um apart, so the clock pins of banks 0 and 1 read 89.7 ps at SS
+       and 76.1 ps at TT in T8 (52.9 ps at TT in r12). The gates' own limit
+       holds.
+     - minor
+     - None. The gates are no register pins, and their outputs meet the
+       macros' limit (J1).
+     - the same queries
+   * - J3
+     - The macros stay early against the registers, 7.8 to 28.8 ps at SS in
+       r13's midpoints (1.7 to 30.9 ps in r12). Hold into the key sets and
+       the tracker at FF fell from 23.6 and 21.7 ps (r12) to 11.2 and 7.0 ps
+       (T6). Setup out of the window banks rose from 52.7 to 92.9 ps.
+     - minor
+     - The tree script's comment now says that the gate, not its macro, is
+       balanced. Hold into the macros is held by the sign-off's hold check.
+     - routed timing reports, macro groups; sign-off slack check of r13
+   * - J4
+     - The tree stage's report sets each macro's late arrival against the
+       registers' midpoint mean, so a macro reads about 23 ps later than it
+       is (window bank 0 at +14.4 ps in T6 against -9.0 ps midpoint to
+       midpoint).
+     - minor
+     - None in the flow of release 1.3. The run record takes the macros'
+       offsets from the routed clock report, which compares midpoints.
+     - routed clock reports of r13
+   * - J5
+     - The tree stage still adds hold cells: the setup repair inserts them
+       itself where a change would break hold (73 in r13), and global routing
+       adds 542 more, against the flow's comment that hold is not repaired
+       on the tree.
+     - minor
+     - The comment and the run record count these cells by stage.
+     - cell account of r13 (run record, section 5); hold cell check
+   * - J6
+     - The ECO stage aims at 3 ps on its own session, and the reroute that
+       follows can take some of it. Scan-mode input hold also differs
+       between the stage's report and the routed reports (12.2 against
+       3.5 ps in T6), because the written constraints of the two modes take
+       different reference registers for the port budgets.
+     - minor
+     - None. The sign-off's hold check on its own extraction judges the
+       result.
+     - sign-off slack check of r13
+   * - J7
+     - With the port buffers kept, the hold repair put one or two delay
+       cells in front of the kept buffer on eight inputs of T8, so that
+       buffer no longer sits next to its port.
+     - minor
+     - None. A buffer still stands between every port and its logic, which
+       is what the electrical check asks.
+     - sign-off electrical check of r13
+   * - N1
+     - The clock gating check at the macro gates' enables. The leaf gate is
+       clocked later, so setup at SS rose (window banks 139.8 to 204.5 ps,
+       hold banks 105.1 to 223.6 ps) and hold at FF fell (window banks
+       184.0 to 154.7 ps). Scan setup is above 9 ns.
+     - checked
+     - none needed
+     - routed timing reports of T6
+   * - N2
+     - Idle gating. The enables and the tied test inputs are unchanged, so
+       the gates still stop the macro clocks in idle. The buffers taken out
+       behind the gates did not toggle in idle.
+     - checked
+     - none needed
+     - idle power and SRAM enable checks of r13
+   * - N3
+     - Scan. The test inputs of the macro gates stay tied low, so in shift
+       the macro clocks follow the functional enables. Shift hold at FF is
+       4.7 ps (T6).
+     - checked
+     - none needed
+     - scan-shift simulation and scan timing of r13
+
+The review read the four flow commits, the tree and repair scripts, the SRAM
+wrappers, the macro views and the trial reports. It ran no layout, power run
+or sign-off check, and it found no timing path in the scan mode into ten of
+the eleven macro gates' enables in its own session, whose cause it did not
+trace.

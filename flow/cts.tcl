@@ -42,8 +42,8 @@ puts "port buffers kept: $port_buffers"
 #------------------------------------------------------------------------------
 # A gate in an SRAM wrapper clocks one macro. Balanced like any other gate,
 # it gets a root buffer of its own in front of the macro and must be reached
-# a buffer and a gate delay ahead of the registers. As a leaf of the tree it
-# is balanced like a register and drives its macro directly.
+# a buffer and a gate delay ahead of the registers. As a leaf of the tree its
+# clock pin is balanced like a register's, and it drives its macro directly.
 set macro_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -92,10 +92,11 @@ read_modes
 #------------------------------------------------------------------------------
 # Timing repair
 #------------------------------------------------------------------------------
-# Hold is not repaired on the tree. The cells chosen here on estimated wires
-# were mostly found unneeded on the routed design, because the setup repair
-# at global routing resizes the paths again and each pass padded ends that
-# already met hold.
+# No hold repair runs on the tree, beyond the hold cells that the setup
+# repair inserts where its own changes would break hold. Cells chosen here on
+# estimated wires were mostly found unneeded on the routed design, because
+# the setup repair at global routing resizes the paths again and each pass
+# padded ends that already met hold.
 estimate_parasitics -placement
 report_tns_summary cts_before_repair
 
