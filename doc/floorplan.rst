@@ -378,12 +378,16 @@ of the chain file with a line removed or a stray line added failed
 That buffer feeds the five root gates, the ungated registers and the macros
 through their own subtrees. Each root gate drives a tree of its unit, whose
 leaves are the leaf gates and the registers gated at the root alone, and each
-leaf gate drives a tree of its own registers. Since release 1.1 each macro
-has a leaf gate of its own in its wrapper, behind its branch's root gate
-(the tracker's behind none), and the tree builder balances the gate against
-the registers like any other leaf gate. A register behind both levels
+leaf gate drives a tree of its own registers. A register behind both levels
 therefore sits at the end of three nets in series, each with its own root
-buffer and distribution.
+buffer and distribution. Since release 1.1 each macro has a leaf gate of its
+own in its wrapper, behind its branch's root gate (the tracker's behind
+none). Since release 1.3 these eleven gates are leaves of the tree, found by
+query as the gates whose output reaches only macro clock pins. Each is
+balanced like a register and drives its macro directly, where it had a root
+buffer of its own and had to be reached a buffer and a gate delay ahead of
+the registers, which made the lookup branch the deepest (run record of
+r13, section 2).
 
 ``pclk`` passes the test clock mux (``u_apb_clock_mux``, an AO22) and one
 small tree to the 128 APB registers. In the ``scan`` mode the mux selects
@@ -392,9 +396,11 @@ no mux.
 
 The tree is built by ``flow/cts.tcl`` from the settings below. Leaves aim at
 60 ps of slew at SS, so that the typical-corner limit of sign-off holds with
-room, and skew is bounded at 30 ps before routing. The r09 tree has 3,112
-buffers, 2,410 of them driving registers, and paths of 6 to 11 cells from the
-root buffer (the tree step's own report in the r09 log).
+room, and skew is bounded at 30 ps before routing. The r13 tree has 3,062
+buffers, 2,355 of them driving registers, and paths of 5 to 10 cells from the
+root buffer (the tree step's own report in the r13 log). The macro clock
+pins are driven by the gates and lie outside the slew aim (design review,
+finding J1).
 
 ================== ======================================
 Setting            Value
@@ -405,6 +411,7 @@ Slew aim           60 ps at SS
 Skew bound         30 ps
 Sinks per leaf     24 at most
 Wire estimate      M5 resistance and capacitance
+Macro gates        leaves of the tree
 ================== ======================================
 
 9.2 Insertion delay
@@ -417,7 +424,7 @@ buffers and the wires between cells. The port entry runs from the pin to the
 root buffer and contains the driving cell of the constraints (BUFx4), which
 stands for the driver at the top level. The figures are late arrivals of the
 rising edge with the 5% late derate, from the routed timing reports of the
-r09 layout in the ``func`` mode (``make timing-reports``).
+r13 layout in the ``func`` mode (``make timing-reports``).
 
 The table gives the breakdown at SS. The mean is over the 24,257 ``clk``
 registers, each macro row is the latest macro of its group, and the last
@@ -426,15 +433,14 @@ column counts the buffers and gates on the path.
 =================== ======= ====== ===== ====== ====== ======= ====== =====
 Sink (SS)           Total   Port   Mux   Root   Lower  Buffers Wire   Cells
 =================== ======= ====== ===== ====== ====== ======= ====== =====
-Mean of registers   405.0   41.6   0.0   29.7   41.8   257.2   34.7   6 + 2
-Latest register     419.8   41.6   0.0   20.5   25.6   288.2   43.9   6 + 2
-Median register     405.4   41.6   0.0   27.2   28.1   279.7   28.8   7 + 2
-Earliest register   376.8   41.6   0.0   44.9   35.8   223.5   31.1   6 + 2
-Window bank 2       392.1   41.6   0.0   20.5   0.0    267.4   62.6   6 + 1
-Hold bank 0         393.4   41.6   0.0   44.9   0.0    260.6   46.3   6 + 1
-Key set 1           395.4   41.6   0.0   20.5   0.0    283.7   49.6   6 + 1
-Tracker (``rclk``)  406.9   41.6   0.0   0.0    0.0    329.6   35.7   8 + 0
-``pclk`` registers  177.3   3.5    47.7  0.0    0.0    103.7   22.3   3 + 0
+Mean of registers   388.6   36.3   0.0   38.5   41.4   234.8   37.5   5 + 2
+Latest register     403.4   36.3   0.0   28.3   30.0   269.3   39.5   6 + 2
+Median register     388.8   36.3   0.0   28.3   39.5   250.8   34.0   6 + 2
+Window bank 1       377.6   36.3   0.0   49.5   48.8   177.1   65.9   4 + 2
+Hold bank 3         355.7   36.3   0.0   42.2   43.1   199.5   34.6   5 + 2
+Key set 1           368.0   36.3   0.0   49.5   45.8   177.4   58.9   4 + 2
+Tracker (``rclk``)  369.5   36.3   0.0   0.0    63.2   222.0   48.0   4 + 1
+``pclk`` registers  214.7   3.1    31.5  0.0    0.0    152.6   27.6   4 + 0
 =================== ======= ====== ===== ====== ====== ======= ====== =====
 
 The table gives the same at FF.
@@ -442,20 +448,22 @@ The table gives the same at FF.
 =================== ======= ====== ===== ====== ====== ======= ====== =====
 Sink (FF)           Total   Port   Mux   Root   Lower  Buffers Wire   Cells
 =================== ======= ====== ===== ====== ====== ======= ====== =====
-Mean of registers   230.2   22.5   0.0   16.3   22.3   134.6   34.6   6 + 2
-Latest register     248.6   22.5   0.0   11.7   27.5   132.4   54.4   6 + 3
-Median register     230.1   22.5   0.0   21.5   11.7   145.6   28.8   7 + 2
-Earliest register   211.6   22.5   0.0   11.7   11.5   136.8   29.1   7 + 2
-Window bank 2       227.3   22.5   0.0   12.3   0.0    131.6   61.0   6 + 1
-Hold bank 0         224.8   22.5   0.0   23.7   0.0    133.7   45.0   6 + 1
-Key set 1           224.5   22.5   0.0   12.3   0.0    141.8   47.9   6 + 1
-Tracker (``rclk``)  230.6   22.5   0.0   0.0    0.0    172.7   35.5   8 + 0
-``pclk`` registers  102.9   1.9    26.2  0.0    0.0    52.7    22.1   3 + 0
+Mean of registers   220.7   19.6   0.0   20.6   22.1   121.0   37.4   5 + 2
+Latest register     238.8   19.6   0.0   23.3   12.0   126.6   57.3   6 + 2
+Median register     220.1   19.6   0.0   17.4   20.4   121.8   40.9   5 + 2
+Window bank 1       222.9   19.6   0.0   24.0   25.1   89.5    64.8   4 + 2
+Hold bank 3         201.7   19.6   0.0   22.6   22.3   103.6   33.7   5 + 2
+Key set 1           213.2   19.6   0.0   24.0   21.9   90.7    57.1   4 + 2
+Tracker (``rclk``)  205.8   19.6   0.0   0.0    31.5   107.4   47.2   4 + 1
+``pclk`` registers  129.9   1.7    17.9  0.0    0.0    83.2    27.1   4 + 0
 =================== ======= ====== ===== ====== ====== ======= ====== =====
 
-Buffers carry 64% of the mean at SS, the gates 18%, the port entry 10% and
-the wires 9%. Of the port entry, 27.6 ps at SS and 9.2 ps at FF is the
-driving cell, and the rest is the wire from the pin to the root buffer.
+Buffers carry 60% of the mean at SS, the gates 21%, the port entry 9% and
+the wires 10%. The macro rows include the macro gate, which now drives the
+macro pin directly, so a macro path has one buffer fewer than a register's.
+The r09 layout's breakdown, which the plan was first derived from, had
+405.0 ps at the mean at SS with 6 buffers and 2 gates (run record of r13,
+section 2).
 
 9.3 Stages against the structure
 --------------------------------
@@ -515,18 +523,33 @@ the setting was not kept.
 Port budgets and the top-level tree use the register latency midway between
 early and late arrival, and skew here is the spread of those midpoints. The
 table gives both from the routed timing reports of the r09 layout, of the
-r10 layout, which is the same netlist and flow on the 3:2 die, and of the
-r11 layout of release 1.1.
+r10 layout, which is the same netlist and flow on the 3:2 die, of the r11
+and r12 layouts of releases 1.1 and 1.2, and of the r13 layout of release
+1.3. Release 1.3 bounds the ``clk`` latency at SS to 360 ps and its skew to
+51.6 ps (``make check-clock-budget``).
 
-============================= ======== ======== ======== ======== ======== ========
-Figure                        r09 SS   r09 FF   r10 SS   r10 FF   r11 SS   r11 FF
-============================= ======== ======== ======== ======== ======== ========
-``clk`` register latency      378.1 ps 215.4 ps 391.8 ps 221.9 ps 423.3 ps 245.1 ps
-``clk`` register skew         39.4 ps  34.0 ps  63.0 ps  45.6 ps  51.6 ps  40.5 ps
-``clk`` latest late arrival   419.8 ps 248.6 ps 450.3 ps 264.4 ps 472.9 ps 280.4 ps
-``pclk`` register latency     165.1 ps 96.1 ps  187.7 ps 108.7 ps 229.6 ps 134.8 ps
-``pclk`` register skew        10.7 ps  6.1 ps   19.1 ps  10.7 ps  18.0 ps  13.5 ps
-============================= ======== ======== ======== ======== ======== ========
+======= ======== ======== ======== ======== ======== ======== ========
+Run     ``clk``  ``clk``  ``clk``  ``clk``  ``clk``  ``pclk`` ``pclk``
+        latency  latency  skew     skew     latest   latency  skew
+        SS       FF       SS       FF       SS       SS       SS
+======= ======== ======== ======== ======== ======== ======== ========
+r09     378.1    215.4    39.4     34.0     419.8    165.1    10.7
+r10     391.8    221.9    63.0     45.6     450.3    187.7    19.1
+r11     423.3    245.1    51.6     40.5     472.9    229.6    18.0
+r12     423.4    245.1    51.6     40.5     473.0    229.6    18.0
+r13     361.9    205.9    44.7     38.6     403.4    200.7    14.2
+======= ======== ======== ======== ======== ======== ======== ========
+
+The r13 tree has five buffers and two gates on the mean register path
+against eight and two in r12 and six and two in r09. The three levels that
+r10, r11 and r12 added had three causes, traced in the run record of r13
+(section 2): the table root gate placed away from its registers in r10, the
+root buffer placed at the port in r11 and r12, and the macro gates of
+release 1.1, which made the lookup branch the deepest. The r13 placement
+puts the root buffer at the centre again, and the macro gates are now
+leaves of the tree. The latency misses the bound of
+360 ps by 1.9 ps and stands in the pending list, after the trials of the run
+record. The figures below this paragraph describe the earlier trees.
 
 The r11 tree is one buffer level deeper again on the mean register path
 (eight against seven), with 51 ps more buffer delay at SS and 27 ps less
