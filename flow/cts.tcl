@@ -37,6 +37,32 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "port buffers kept: $port_buffers"
 
+# The scan enable carries a constant in both modes, so the repairs see no
+# timing on its tree and may shrink its buffers, and the router then reports
+# no slew there, while sign-off checks it. The tree's buffers, found from the
+# port forward, are therefore kept as the scan stitch sized them.
+set enable_buffers {}
+set nets [list [[[ord::get_db_block] findBTerm $scan_enable_port] getNet]]
+while {[llength $nets] > 0} {
+  set net  [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[lsearch -exact $enable_buffers [$inst getName]] < 0} {
+      lappend enable_buffers [$inst getName]
+      $inst setDoNotTouch 1
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+if {[llength $enable_buffers] == 0} {
+  error "no buffers behind $scan_enable_port"
+}
+puts "scan enable buffers kept: [llength $enable_buffers]"
+
 #------------------------------------------------------------------------------
 # Macro gates
 #------------------------------------------------------------------------------
