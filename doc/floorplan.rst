@@ -433,14 +433,14 @@ column counts the buffers and gates on the path.
 =================== ======= ====== ===== ====== ====== ======= ====== =====
 Sink (SS)           Total   Port   Mux   Root   Lower  Buffers Wire   Cells
 =================== ======= ====== ===== ====== ====== ======= ====== =====
-Mean of registers   388.6   36.3   0.0   38.5   41.4   234.8   37.5   5 + 2
-Latest register     403.4   36.3   0.0   28.3   30.0   269.3   39.5   6 + 2
-Median register     388.8   36.3   0.0   28.3   39.5   250.8   34.0   6 + 2
-Window bank 1       377.6   36.3   0.0   49.5   48.8   177.1   65.9   4 + 2
-Hold bank 3         355.7   36.3   0.0   42.2   43.1   199.5   34.6   5 + 2
-Key set 1           368.0   36.3   0.0   49.5   45.8   177.4   58.9   4 + 2
-Tracker (``rclk``)  369.5   36.3   0.0   0.0    63.2   222.0   48.0   4 + 1
-``pclk`` registers  214.7   3.1    31.5  0.0    0.0    152.6   27.6   4 + 0
+Mean of registers   390.3   37.2   0.0   38.6   41.5   235.2   37.9   5 + 2
+Latest register     411.8   37.2   0.0   43.1   20.7   240.6   70.3   6 + 2
+Median register     390.3   37.2   0.0   28.4   31.7   251.6   41.5   6 + 2
+Window bank 1       377.5   37.2   0.0   48.9   48.6   177.2   65.6   4 + 2
+Hold bank 3         358.2   37.2   0.0   42.6   43.0   200.6   34.8   5 + 2
+Key set 1           369.6   37.2   0.0   48.9   46.5   177.7   59.3   4 + 2
+Tracker (``rclk``)  371.3   37.2   0.0   0.0    63.1   221.9   49.1   4 + 1
+``pclk`` registers  215.3   3.1    31.3  0.0    0.0    152.8   28.1   4 + 0
 =================== ======= ====== ===== ====== ====== ======= ====== =====
 
 The table gives the same at FF.
@@ -448,17 +448,17 @@ The table gives the same at FF.
 =================== ======= ====== ===== ====== ====== ======= ====== =====
 Sink (FF)           Total   Port   Mux   Root   Lower  Buffers Wire   Cells
 =================== ======= ====== ===== ====== ====== ======= ====== =====
-Mean of registers   220.7   19.6   0.0   20.6   22.1   121.0   37.4   5 + 2
-Latest register     238.8   19.6   0.0   23.3   12.0   126.6   57.3   6 + 2
-Median register     220.1   19.6   0.0   17.4   20.4   121.8   40.9   5 + 2
-Window bank 1       222.9   19.6   0.0   24.0   25.1   89.5    64.8   4 + 2
-Hold bank 3         201.7   19.6   0.0   22.6   22.3   103.6   33.7   5 + 2
-Key set 1           213.2   19.6   0.0   24.0   21.9   90.7    57.1   4 + 2
-Tracker (``rclk``)  205.8   19.6   0.0   0.0    31.5   107.4   47.2   4 + 1
-``pclk`` registers  129.9   1.7    17.9  0.0    0.0    83.2    27.1   4 + 0
+Mean of registers   221.7   20.0   0.0   20.7   22.1   121.1   37.8   5 + 2
+Latest register     252.1   20.0   0.0   23.5   12.5   126.3   69.7   6 + 2
+Median register     220.9   20.0   0.0   23.7   10.1   137.5   29.6   6 + 2
+Window bank 1       222.8   20.0   0.0   23.7   25.0   89.6    64.5   4 + 2
+Hold bank 3         202.9   20.0   0.0   22.7   22.2   104.0   33.9   5 + 2
+Key set 1           214.2   20.0   0.0   23.7   22.2   90.8    57.4   4 + 2
+Tracker (``rclk``)  207.4   20.0   0.0   0.0    31.5   107.5   48.4   4 + 1
+``pclk`` registers  130.5   1.7    17.8  0.0    0.0    83.4    27.6   4 + 0
 =================== ======= ====== ===== ====== ====== ======= ====== =====
 
-Buffers carry 60% of the mean at SS, the gates 21%, the port entry 9% and
+Buffers carry 60% of the mean at SS, the gates 21%, the port entry 10% and
 the wires 10%. The macro rows include the macro gate, which now drives the
 macro pin directly, so a macro path has one buffer fewer than a register's.
 The r09 layout's breakdown, which the plan was first derived from, had
@@ -537,7 +537,7 @@ r09     378.1    215.4    39.4     34.0     419.8    165.1    10.7
 r10     391.8    221.9    63.0     45.6     450.3    187.7    19.1
 r11     423.3    245.1    51.6     40.5     472.9    229.6    18.0
 r12     423.4    245.1    51.6     40.5     473.0    229.6    18.0
-r13     361.9    205.9    44.7     38.6     403.4    200.7    14.2
+r13     363.6    206.9    49.3     49.2     411.8    201.2    13.9
 ======= ======== ======== ======== ======== ======== ======== ========
 
 The r13 tree has five buffers and two gates on the mean register path
@@ -548,7 +548,7 @@ root buffer placed at the port in r11 and r12, and the macro gates of
 release 1.1, which made the lookup branch the deepest. The r13 placement
 puts the root buffer at the centre again, and the macro gates are now
 leaves of the tree. The latency misses the bound of
-360 ps by 1.9 ps and stands in the pending list, after the trials of the run
+360 ps by 3.6 ps and stands in the pending list, after the trials of the run
 record. The figures below this paragraph describe the earlier trees.
 
 The r11 tree is one buffer level deeper again on the mean register path
