@@ -173,6 +173,36 @@ record is the file named in the first column.
      - 396 (1.1), none new
      - 0 (sign-off deck, 111 windows)
      - 17,644
+   * - r13_release_1_3, trial t1
+     - release 1.3 RTL (merged ECO), flow of 1.2
+     - final views, flow timer
+     - 107,483
+     - +23.8
+     - 0
+     - +8.1 (FF)
+     - not read
+     - 0 (router)
+     - 17,714
+   * - r13_release_1_3, r13a
+     - release 1.3 RTL
+     - clean rebuild, sign-off stopped after its electrical check failed
+     - 104,491
+     - +71.6 (sign-off +73.3)
+     - 0
+     - +4.7 (FF), +3.8 in sign-off
+     - 314
+     - not run
+     - 17,555
+   * - r13_release_1_3
+     - release 1.3 RTL
+     - clean rebuild, whole sign-off
+     - 104,413
+     - +75.4 (sign-off +81.1)
+     - 0
+     - +3.5 (FF), +3.6 in sign-off
+     - 307
+     - 0 (sign-off deck, 111 windows)
+     - 17,588
 
 Area for a placed run is the standard-cell area after global placement, and
 for a synthesis run the synthesis estimate. Overflow is the global router's
