@@ -269,7 +269,42 @@ and on a copy of it without the latency line.
 4. Results
 ==========
 
-4.1 Release 1.2
+4.1 Release 1.3
+---------------
+
+The figures below come from the own checks of the r13 layout in its release
+run (``make signoff`` on commit ``b4303f6``). The table gives them.
+
+===================== ===================================================== =======
+Check                 Figure                                                Result
+===================== ===================================================== =======
+Vt mix                SLVT 5.39% of 104,527 cells                           pass
+Clock gating          98.90% of 24,374 flops                                pass
+Clock tree, SS        ``clk`` 313.3 to 411.8 ps, ``pclk`` 182.4 to 224.7 ps pass
+Clock tree, FF        ``clk`` 174.3 to 252.1 ps, ``pclk`` 110.8 to 135.7 ps pass
+Scan shift            16 chains of 1,522 and 1,523 flops                    pass
+Four-state outputs    12 outputs known, RTL and netlist                     pass
+SRAM enables, idle    no macro enabled at 4,000 edges                       pass
+SRAM enables, quarter every rule held, key set 1 never enabled              pass
+Cells counted         104,538 instances with Liberty                        pass
+Idle power            2.314 of 22.333 mW standard-cell power, 10.36%        pass
+Quarter-load power    8.211 of 22.333 mW standard-cell power, 36.76%        pass
+Macros, quarter load  3.188 mW of Liberty power (limit 6 mW)                pass
+Macros, idle          1.418 mW, internal and switching 0, the views'        pass
+                      leakage alone
+Macro clock gates     10 cases, 0 differing cycles                          pass
+Hold repair cells     791 (limit 1,200), 615 needed by a mode and corner    pass
+Clock budget, SS      ``clk`` latency 363.6 ps (limit 360 ps), skew 49.3 ps fail,
+                      (limit 51.6 ps)                                       pending
+===================== ===================================================== =======
+
+The latency bound stands in ``signoff/pending`` with its best figure and
+cause (run record of r13, sections 2 and 3). The clock tree check gives the
+timer's earliest and latest arrival over the clock's sinks, so its span is
+wider than the spread of the registers' midpoints that the clock budget
+check bounds.
+
+4.2 Release 1.2
 ---------------
 
 The figures below come from the own checks of the ECO's layout in the
@@ -302,7 +337,7 @@ Hold repair cells     2,897, as in the 1.1 layout                           pass
 figures are those of the 1.1 layout of r11 but for the nine new cells,
 0.1 ps of clock arrival and 0.001 mW of power.
 
-4.2 Release 1.1
+4.3 Release 1.1
 ---------------
 
 The figures below come from ``make checks`` in the release run r11, on its
@@ -337,7 +372,7 @@ The row above gives the idle macro check of release 1.2, run with
 internal and switching power and 1.418 mW in all, equal to the leakage of the
 eleven views. Every other power line was the same as in the release run.
 
-4.3 Release 1.0
+4.4 Release 1.0
 ---------------
 
 The figures below come from ``make checks`` in the release run r10, on its

@@ -8,8 +8,7 @@ IDE slice integration notes
 ``ide_slice`` is delivered as a hard block for the top level of the PCIe
 host port, which places four of them. ``make handoff`` builds the views and
 reports of the layout into ``build/ide_slice/handoff/`` with a SHA-256 list
-of its files. The figures below are those of release 1.2 (run r12) until the
-release 1.3 layout replaces them. The table lists them.
+of its files. The table lists them.
 
 ============================== ==================================================
 File                           Contents
@@ -26,50 +25,43 @@ File                           Contents
 ``ide_slice_power_*.rpt``      power of the three workloads and the ratios
 ============================== ==================================================
 
-Figures below come from run r11, the release run of release 1.1, unless
-another run is named. Release 1.1 changes nothing at the boundary: the pins,
-outline, modes and constraints are those of release 1.0, and the macro
-clock gates and the new scan order are inside the block. Release 1.2 changes
-only the timing views, as section 1.1 gives.
+Figures below come from run r13, the release run of release 1.3, unless
+another run is named. Release 1.3 changes nothing at the boundary but the
+timing views: the pins, outline, modes and constraints are those of release
+1.0, and releases 1.1 and 1.2 changed only what lies inside the block and
+the timing views.
 
-1.1 Release 1.2
+1.1 Release 1.3
 ---------------
 
-Release 1.2 adds nine cells to the routed 1.1 layout, so that every unit
-takes only what its port accepted (IDE slice design specification, section
-6.5), and moves none. The abstract is the same file as that of release 1.1,
-byte for byte, and ``make check-pin-order`` finds the 1.2 layout's pin order
-equal to ``doc/pin_order.rst``. The outline, modes, constraints and bumps
-are unchanged. The Liberty views keep their 873 pins, 20 buses and 1,634
-arcs, with the same related pins and timing types. Their values change
-where the new gates and their mask nets lie, as the table gives for run r12
-against r11 (the largest change of any value of the pin's tables, positive
-where 1.2 is later or needs more setup).
+Release 1.3 builds the layout again from the RTL of release 1.2. The
+abstract is the same file as that of releases 1.1 and 1.2, byte for byte,
+and ``make check-pin-order`` finds the r13 layout's pin order equal to
+``doc/pin_order.rst``. The outline, modes, constraints and bumps are
+unchanged. The Liberty views keep their 873 pins, 20 buses and 1,638 arcs,
+with the same related pins and timing types, and their values change with
+the new tree and paths. The ``clk`` insertion delay falls by about 80 ps at
+SS and 33 to 45 ps at FF (section 4.2), so the input checks rise and the
+clock-to-output arcs fall. The table gives the largest changes at the
+tables' smallest slew and load, run r13 against r12 (positive where 1.3 is
+later or needs more setup).
 
 =================================== ============ ============
 Pins                                SS (ps)      FF (ps)
 =================================== ============ ============
-``aes_tx_data``, ``fab_wdata``      +34.8        +19.5
-``fab_awready``                     +26.9        +16.9
-``aes_tx_ready``                    +26.3        +15.3
-``fab_wready``                      +22.1        +12.8
-``fab_awaddr``                      +15.1        +9.2
-``aes_tx_valid``, ``_first``,       +12.8        +10.3
-``_last``, ``fab_awvalid``
-``fab_awlen``, ``fab_wstrb``        +11.7        +2.1
-``pcie_tready``, ``pcie_rreq_ready``, +9.5       +7.0
-``fab_bready``
-``fab_wvalid``, ``fab_wlast``       +4.1         +2.1
-``pcie_tdata``, ``aes_rx_data``,    -4.2         -2.4
-``pcie_rreq_stream``
-every other pin                     within 0.6   within 0.3
+``rst_n``                           +349.7       +177.3
+``pcie_tdata``                      +247.7       +117.4
+``aes_tx_data``                     -204.0       -100.2
+``pcie_rreq_cancel_tag``            +169.9       +90.8
+``apb_paddr``                       -167.2       -62.9
+``pcie_rreq_stream``                -161.6       -88.2
+``scan_out``                        -159.9       -73.5
+``apb_prdata``                      +141.1       +61.8
 =================================== ============ ============
 
-The three input readies now pass a gate on their way to the egress and AES
-port, and the masked outputs share their mask nets with the new gates'
-inputs, so their clock-to-output grows. Every port keeps its budget in
-sign-off (run record of r12). A top level that was timed against the 1.1
-views must be timed again against the 1.2 views.
+Every port keeps its budget in sign-off (run record of r13). A top level
+that was timed against the 1.2 views must be timed again against the 1.3
+views, and its tree balanced against the new insertion delay.
 
 2. Outline and placement
 ========================
@@ -140,22 +132,22 @@ The top must deliver ``clk`` to the block's clock pin with its own insertion
 delay and balance the block's latency against the neighbours' registers.
 The table gives the latency at the registers, midway between early and late
 arrival, and the spread of arrivals across the registers, from the routed
-timing reports of run r11. The latencies include the port entry from the pin to the
-root buffer (11.0 ps at SS, 5.7 ps at FF), which contains the constraints'
-BUFx4 driver standing for the top's. The floorplan document's clock section
-breaks the latency down by stage.
+timing reports of run r13. The latencies include the port entry from the pin
+to the root buffer (37.2 ps at SS, 20.0 ps at FF), which contains the
+constraints' BUFx4 driver standing for the top's. The floorplan document's
+clock section breaks the latency down by stage.
 
 ======== ============ ============ ============ ============
 Clock    Latency SS   Skew SS      Latency FF   Skew FF
 ======== ============ ============ ============ ============
-clk      423.3 ps     51.6 ps      245.1 ps     40.5 ps
-pclk     229.6 ps     18.0 ps      134.8 ps     13.5 ps
+clk      363.6 ps     49.3 ps      206.9 ps     49.2 ps
+pclk     201.2 ps     13.9 ps      122.1 ps     8.0 ps
 ======== ============ ============ ============ ============
 
-The ``clk`` latency is 31.5 ps longer at SS than in release 1.0 (391.8 ps
-in r10) and 23.2 ps longer at FF. The tree has one buffer level more on the
-mean register path, with the same settings, and the top must balance
-against the new figures, which the timing views carry.
+The ``clk`` latency is 59.8 ps shorter at SS than in release 1.2 (423.4 ps
+in r12) and 38.2 ps shorter at FF. The tree has five buffers and two gates
+on the mean register path, against eight and two in r12, and the top must
+balance against the new figures, which the timing views carry.
 
 4.3 Timing views
 ----------------
@@ -174,12 +166,12 @@ not in the models.
 
 The SRAMs have typical-corner timing views only, used at both corners with a
 10% derate, so every path through an SRAM is an estimate. In r10 the worst
-setup path at SS started at a window bank (+57.4 ps). In r11 the worst path
-out of a window bank has +52.7 ps, and the worst setup endpoint is the output
-``fab_bready`` (+31.3 ps in the routed timing report), so the block's setup
-figure at its ports does not rest on an SRAM. The views are written from the
-r11 layout, so they hold its insertion delay. Their form and arcs are those
-of release 1.0.
+setup path at SS started at a window bank (+57.4 ps). In r13 the worst
+path out of a window bank, the compare path into ``select_hit``, has
++78.7 ps in the routed timing report, and the worst setup endpoint is the
+input path from ``pcie_tdata[17]`` into the ingress at +75.4 ps, so the
+block's setup figure at its ports does not rest on an SRAM. The views are written from the r13 layout, so
+they hold its insertion delay. Their form and arcs are those of release 1.0.
 
 5. Resets
 =========
@@ -220,12 +212,12 @@ Power and ground come from the bump array over the block at a 48 um pitch,
 VDD and VSS in a checkerboard, each bump on a 16 um pad on M9 (*IDE slice
 pin order*, section 2, gives the centres). M8 and M9 carry power only. The
 specification holds the static drop at 1.25 times full-load power to 3% per
-rail, which sign-off checks as 2.4% at full load. The sign-off run of r11
-gives 0.95% (5.99 mV) on VDD and 0.99% (6.21 mV) on VSS at full load with
-ideal supplies at the bumps. Scaled to 1.25 times full load that is 1.19%
-and 1.24%, which leaves 1.81% on VDD and 1.76% on VSS of the 3% to the
-top's own drop, since the drops add. Release 1.0 (r10) gave 1.27% and 1.37%
-at its higher power.
+rail, which sign-off checks as 2.4% at full load. The sign-off run of r13
+gives 0.97% (6.14 mV) on VDD and 1.04% (6.55 mV) on VSS at full load with
+ideal supplies at the bumps. Scaled to 1.25 times full load that is 1.21%
+and 1.30%, which leaves 1.79% on VDD and 1.70% on VSS of the 3% to the
+top's own drop, since the drops add. Release 1.1 (r11) gave 0.95% and 0.99%,
+and release 1.0 (r10) 1.27% and 1.37% at its higher power.
 
 7. Power by workload
 ====================
@@ -257,79 +249,76 @@ enables, and in idle only the macros' leakage is left.
 -------------
 
 The table compares the power check with the whole sign-off run, both on the
-r11 layout and in the same window (20028.2 to 24208.2 ns of the workload
-test, seed 1, 0.943 ns clock), and gives the power check on r10 beside them.
+r13 layout and in the same window (20028.2 to 24208.2 ns of the workload
+test, seed 1, 0.943 ns clock), and gives the power check on r12 beside them.
 
 ================================ ============ ============= ============
-Group                            Check (mW)   Sign-off (mW) r10 (mW)
+Group                            Check (mW)   Sign-off (mW) r12 (mW)
 ================================ ============ ============= ============
-Clock network                    4.381        4.319         4.288
-Sequential cells                 6.486        6.412         6.308
-Combinational cells              11.765       11.492        11.951
-Standard cells                   22.632       22.223        22.547
-Macros, Liberty                  8.647        8.634         36.152
+Clock network                    4.100        4.034         4.381
+Sequential cells                 6.485        6.412         6.486
+Combinational cells              11.748       11.470        11.766
+Standard cells                   22.333       21.916        22.633
+Macros, Liberty                  8.688        8.674         8.648
 Macros, specified, all selected  42.000       42.000        42.000
-Total                            73.280       72.857        100.698
-Macros, specified, by enables    9.764                      9.764
+Total                            73.021       72.590        73.281
+Macros, specified, by enables    9.808                      9.764
 ================================ ============ ============= ============
 
-Sign-off reports 72.9 mW in all, of which 22.2 mW is standard cells (clock,
-sequential and combinational groups as above), and 50.6 mW the macros, which
-is their Liberty power and the specified 42 mW together. The sign-off
+Sign-off reports 72.6 mW in all, of which 21.9 mW is standard cells (clock,
+sequential and combinational groups as above), and 50.7 mW the macros,
+which is their Liberty power and the specified 42 mW together. The sign-off
 Liberty figure above is that macro total less the specified 42 mW. The two
 tools use the same test, seed, window and corner, and agree within 0.6% on
-the total. Standard-cell power differs by 1.8% (0.41 mW), against 1.0% in
-r10. The tools take the activity differently (a dump of the power check's
-own run against sign-off's toggle count of its own run), read different
-parasitics (the router's SS extraction against sign-off's own) and
-different constraints (the functional SDC with propagated clocks against
-port loads and drivers alone). Which of these accounts for the difference
-has not been measured.
+the total. Standard-cell power differs by 1.9% (0.42 mW). The power check
+reads the router's parasitics, and sign-off extracts its own from the same
+rules with less capacitance, as the run record of r12 found. Both runs of
+the netlist draw other traffic than the RTL run of the workload (2,818
+against 2,709 descriptors), because the simulator orders the testbench's
+random draws by process (run record of r13, section 7).
 
 7.2 Idle
 --------
 
-The table gives idle power from the power check on the r11 layout, in the
-window 7838.2 to 11613.6 ns of the idle test, with r10 beside it. Sign-off
+The table gives idle power from the power check on the r13 layout, in the
+window 7868.2 to 11643.8 ns of the idle test, with r12 beside it. Sign-off
 measures the full-load workload only.
 
 ================================ ============ ============
-Group                            r11 (mW)     r10 (mW)
+Group                            r13 (mW)     r12 (mW)
 ================================ ============ ============
-Clock network                    0.894        0.804
-Sequential cells                 0.361        0.366
-Combinational cells              0.975        1.180
-Standard cells                   2.231        2.349
-Macros, Liberty                  1.418        7.123
+Clock network                    0.772        0.894
+Sequential cells                 0.385        0.361
+Combinational cells              1.158        0.976
+Standard cells                   2.314        2.231
+Macros, Liberty                  1.418        1.418
 Macros, specified, all selected  42.000       42.000
-Total                            45.649       51.473
+Total                            45.732       45.649
 Macros, specified, by enables    1.100        1.100
 ================================ ============ ============
 
 No macro is enabled in the window, so the specified macro power by enables
 is the deselected figure of all eleven, and the macros' Liberty power is
-their leakage alone (128.9 uW each). Release 1.1 aimed at 0.5 mW of macro
-Liberty power in idle, which lies below that leakage. Release 1.2 withdrew
-that target, and the idle bar is now that the macros draw their views'
-leakage alone, which r11 and r12 meet.
+their leakage alone (128.9 uW each). The idle bar of release 1.2 is that the
+macros draw their views' leakage alone, which r13 meets.
 
 7.3 Quarter load
 ----------------
 
-The table gives quarter-load power from the power check on the r11 layout,
-in the window 1778.2 to 7442.0 ns of the quarter test, with r10 beside it.
+The table gives quarter-load power from the power check on the r13 layout,
+in the window 1778.2 to 7442.0 ns of the quarter test, with r12 beside it.
 
 ================================ ============ ============
-Group                            r11 (mW)     r10 (mW)
+Group                            r13 (mW)     r12 (mW)
 ================================ ============ ============
-Clock network                    2.552        2.532
-Sequential cells                 2.059        2.028
-Combinational cells              3.670        3.917
-Standard cells                   8.281        8.477
-Macros, Liberty                  3.189        33.895
+Clock network                    2.293        2.552
+Sequential cells                 2.079        2.059
+Combinational cells              3.839        3.671
+Standard cells                   8.211        8.281
+Macros, Liberty                  3.188        3.189
 Macros, specified, all selected  42.000       42.000
-Total                            53.470       84.372
-Macros, specified, by enables    3.248        3.248
+Total                            53.399       53.470
+Macros, specified, by enables    3.242        3.248
 ================================ ============ ============
 
 7.4 Ratios
@@ -337,23 +326,20 @@ Macros, specified, by enables    3.248        3.248
 
 The specification's idle and quarter-load limits apply to standard-cell power,
 which counts the clock network, sequential and combinational cells and no
-macro. The table gives the ratios of the power check on the r11 layout, and
-the macro Liberty power that releases 1.1 and 1.2 limit at part load.
+macro. The table gives the ratios of the power check on the r13 layout, and
+the macro Liberty power that releases 1.1 to 1.3 limit at part load.
 
 ============== ==================== =========== =========== ============ ==========
 Workload       Standard cells (mW)  Ratio (%)   Limit (%)   Macros (mW)  Limit (mW)
 ============== ==================== =========== =========== ============ ==========
-Full load      22.632               100.00                  8.647
-Idle           2.231                9.86        12          1.418        leakage
-Quarter load   8.281                36.59       40          3.189        6
+Full load      22.333               100.00                  8.688
+Idle           2.314                10.36       12          1.418        leakage
+Quarter load   8.211                36.76       40          3.188        6
 ============== ==================== =========== =========== ============ ==========
 
-Taken over sign-off's full-load standard-cell power of 22.223 mW instead, the
-ratios are 10.04% and 37.26%. Run r10 gave 10.42% and 37.60% in the power
-check. The power check reads the router's parasitics, and sign-off extracts
-its own from the same rules with 8% less capacitance in all (179.8 against
-196.2 pF in r11), which accounts for 0.398 mW of the 0.409 mW between the two
-standard-cell figures (run record of r12).
+Taken over sign-off's full-load standard-cell power of 21.916 mW instead, the
+ratios are 10.56% and 37.47%. Run r12 gave 9.86% and 36.59% in the power
+check.
 
 8. Scan
 =======
@@ -366,7 +352,7 @@ interface.
 Item                 Value
 ==================== ===========================================================
 Chains               16, ``scan_in[i]`` to ``scan_out[i]``, on the south edge
-Length               1,522 to 1,523 flops (run r11)
+Length               1,522 to 1,523 flops (run r13)
 Shift clock          ``clk`` at up to 100 MHz, every flop on the core tree
 ``test_mode``        1 in shift and capture, 0 in operation
 ``scan_en``          1 in shift, 0 in capture and in operation

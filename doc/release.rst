@@ -5,41 +5,42 @@ IDE slice releases
 1. Releases
 ===========
 
-Release 1.2 of ``ide_slice`` is the routed 1.1 layout with a functional ECO,
-in which every unit behind a port handshake that the top level masks in
-reset takes only what its port accepted. Release 1.1 is release 1.0 with a
-clock gate in front of every SRAM macro and scan chains that keep each clock
-net's flops together, laid out on the same die. The table identifies the
-three, and section 2 gives the commit and the commands that rebuild each.
+Release 1.3 of ``ide_slice`` is the block built again from the RTL of
+release 1.2, with a shallower clock tree, hold repaired on extracted wires
+and the setup margin back. Release 1.2 is the routed 1.1 layout with a
+functional ECO, in which every unit behind a port handshake that the top
+level masks in reset takes only what its port accepted. Release 1.1 is
+release 1.0 with a clock gate in front of every SRAM macro and scan chains
+that keep each clock net's flops together, laid out on the same die. The
+table identifies the four, and section 2 gives the commit and the commands
+that rebuild each.
 
-Release 1.3 implements the block again from RTL. At the merge commit
-``e69c7f2`` the ECO's RTL patch was applied to ``rtl/`` and its bench patch
-to ``tb/``, so that ``tb/`` equals the locked bench, and the ECO's patches,
-layout script, make file and sign-off configuration left the repository.
-Its layout is run r13, which is being built and has no figures yet.
-
-======================= ========================== ========================== ==========================
-Item                    1.2                        1.1                        1.0
-======================= ========================== ========================== ==========================
-RTL                     1.1 with the patch in      1.0 with the gated SRAM    frozen at commit
-                        ``eco/`` (commit           wrappers (commit           ``d19d600``
-                        ``ab19fe5``)               ``576c530``)
-Layout                  the 1.1 layout and nine    own run of the flow        own run of the flow
-                        cells by ECO
-Release run             r12, from commit           r11, from commit           r10, from commit
-                        ``7ad4430``, clean         ``be64b19``, clean         ``385d770``
-                        checkout, empty build      checkout, empty build
-                        folder                     folder
-Outline                 die 281.880 x 187.920 um   the same                   the same
-Sign-off                SIGNOFF PASS, 29 checks    SIGNOFF PASS, 28 checks    SIGNOFF PASS, 28 checks
-                        passed, frozen and goals   passed                     passed
-                        among them
-Release bars            SIGNOFF PASS, 30 checks    SIGNOFF PASS, 29 checks    SIGNOFF PASS, 29 checks
-                        passed, on r12's layout    passed                     passed
-                        from commit ``c46851a``
-Own checks              all passed, nothing        all passed, the idle       all passed
-                        pending                    macro power pending
-======================= ========================== ========================== ==========================
+======================= ==================== ==================== ==================== ====================
+Item                    1.3                  1.2                  1.1                  1.0
+======================= ==================== ==================== ==================== ====================
+RTL                     1.1 with the ECO's   1.1 with the patch   1.0 with the gated   frozen at commit
+                        patch applied (merge in ``eco/`` (commit  SRAM wrappers        ``d19d600``
+                        commit ``e69c7f2``)  ``ab19fe5``)         (commit ``576c530``)
+Layout                  own run of the flow  the 1.1 layout and   own run of the flow  own run of the flow
+                                             nine cells by ECO
+Release run             r13, from commit     r12, from commit     r11, from commit     r10, from commit
+                        ``b4303f6``, clean   ``7ad4430``, clean   ``be64b19``, clean   ``385d770``, clean
+                        checkout, empty      checkout, empty      checkout, empty      checkout, empty
+                        build folder         build folder         build folder         build folder
+Outline                 die 281.880 x        the same             the same             the same
+                        187.920 um
+Sign-off                SIGNOFF PASS, 28     SIGNOFF PASS, 29     SIGNOFF PASS, 28     SIGNOFF PASS, 28
+                        checks passed, goals checks passed,       checks passed        checks passed
+                        among them           frozen and goals
+                                             among them
+Release bars            not yet run          SIGNOFF PASS, 30     SIGNOFF PASS, 29     SIGNOFF PASS, 29
+                                             checks passed, on    checks passed        checks passed
+                                             r12's layout from
+                                             commit ``c46851a``
+Own checks              all passed but the   all passed, nothing  all passed, the idle all passed
+                        latency bound, which pending              macro power pending
+                        is pending
+======================= ==================== ==================== ==================== ====================
 
 2. Rebuilding a release
 =======================
@@ -55,8 +56,8 @@ further run of ``signoff run CONFIG -j 4 --release`` with its own
 ======= ===================== ============================ =====================================
 Release Commit                Commands                     Configuration and run
 ======= ===================== ============================ =====================================
-1.3     main, from            ``make signoff``,            ``signoff/ide_slice.toml``, run r13,
-        ``e69c7f2``           ``make handoff``             in progress
+1.3     ``b4303f6``, or main  ``make signoff``,            ``signoff/ide_slice.toml``, run r13
+                              ``make handoff``
 1.2     ``6b23bec`` (or       ``make signoff``,            ``signoff/ide_slice_eco.toml`` and
         ``c46851a``)          ``make handoff``             ``signoff/ide_slice.toml``, run r12
                                                            (made on ``7ad4430``)
@@ -85,7 +86,9 @@ on ``signoff/ide_slice.toml`` and then the own checks (``make checks``).
 same configuration, with the flow through placement. The flow's own ECO stage
 (``flow/eco.tcl``, ``make eco``, ``build/ide_slice/eco/``) repairs the last
 violations of the routed design, as in every release, and is no functional
-ECO. Run r13 is the first layout of release 1.3 and has no figures yet.
+ECO. Run r13 built release 1.3 from commit ``b4303f6`` (section 3.3). The
+commits after it change documents, run records, excerpts and the text of
+the pending row, which ``make`` does not read for the layout.
 
 2.2 Release 1.2
 ---------------
@@ -147,10 +150,120 @@ r10, with ``make signoff`` and ``make handoff`` into ``build/ide_slice/``,
 and its release bars run on ``signoff/ide_slice.toml``. Its RTL is frozen
 at commit ``d19d600``.
 
-3. Release 1.2
+3. Release 1.3
 ==============
 
 3.1 Changes
+-----------
+
+Release 1.3 builds the block again from RTL. The table lists what changed
+from release 1.2 and what it gained.
+
+================================== ==========================================================
+Change                             Effect
+================================== ==========================================================
+Merge of the ECO                   ``rtl/`` is the 1.1 RTL with the ECO's RTL patch and
+                                   ``tb/`` the 1.1 bench with its bench patch, both applied
+                                   exactly, so that ``tb/`` equals the locked bench; one
+                                   sign-off configuration names the macro watch package
+                                   first in each model list
+Macro gates as tree leaves         each macro gate drives its macro directly and is balanced
+                                   like a register, which took 15 ps off the tree stage's
+                                   latency and the padding that the lookup branch had forced
+Hold repair on extracted wires     one repair in the ECO stage, none on the tree and only
+                                   misses beyond 20 ps on global routes: 791 hold cells
+                                   against 2,897
+Setup repair aim 50 ps             the compare path out of the window banks no longer sets
+                                   the block's setup
+Port buffers and scan enable tree  kept as placed and stitched, so that no repair folds a
+kept                               port's buffer into logic or shrinks a buffer of the
+                                   constant scan enable below its slew limit
+Goals and own checks               setup at least +42 ps, power and cell area no higher than
+                                   r12's, mutants and coverage no lower, as sign-off goals;
+                                   ``clk`` latency at most 360 ps and skew at most 51.6 ps,
+                                   and at most 1,200 hold cells, as own checks
+================================== ==========================================================
+
+The trials and the traces behind each change are in the run record of r13.
+The masks of ``aes_tx_ready`` and ``fab_awready``, which finding H7 found
+to change nothing at a port or macro, were kept, so that every unit's accept
+equals its port's handshake (IDE slice design specification, section 6.5).
+
+3.2 Targets
+-----------
+
+Every target of the specification and every bar of release 1.2 stands, and
+release 1.3 adds its own, derived from r12 and r11 in the run record of
+r13. The table gives the figures of r13 beside those of r12.
+
+================================ ================ ============ ============ ================
+Figure                           Target           r12          r13          Measured by
+================================ ================ ============ ============ ================
+Setup at SS                      at least +42 ps  +17.5 ps     +81.1 ps     sign-off goal
+Hold at FF                       not negative     +2.3 ps      +3.6 ps      sign-off
+``clk`` latency at SS            at most 360 ps   423.4 ps     363.6 ps     own check,
+                                                                            pending
+``clk`` skew at SS               at most 51.6 ps  51.6 ps      49.3 ps      own check
+Hold repair cells                at most 1,200    2,897        791          own check
+Power on the workload            at most 72.713   72.713 mW    72.590 mW    sign-off goal
+                                 mW
+Cell area                        at most          17,649.1     17,593.0     sign-off goal
+                                 17,649.1 um2     um2          um2
+Idle standard-cell ratio         12%              9.86%        10.36%       own power check
+Quarter-load standard-cell ratio 40%              36.59%       36.76%       own power check
+Mutants                          27 of 30, 17 of  27 of 30,    27 of 30,    sign-off goals
+                                 20               17 of 20     17 of 20
+Coverage                         99.5%, 96.7%     99.5%,       99.5%,       sign-off goals
+                                                  96.7%        96.7%
+================================ ================ ============ ============ ================
+
+The latency misses its bound by 3.6 ps. The tree is balanced to its slowest
+branches, whose registers lie furthest from the root buffer, and the trials
+of the run record found no setting that shortened them without raising skew
+past its bound, so the miss stands in ``signoff/pending`` with that reason.
+
+3.3 Release run
+---------------
+
+The release run was made in a fresh clone of commit ``b4303f6`` with an
+empty build folder. A first run of commit ``57d7284`` (r13a) failed the
+sign-off's electrical check on the scan enable tree, whose fix is the
+difference between the two commits (run record of r13, section 9).
+
++-------------------------------+---------------------------------------+----------------+
+| Command                       | Result                                | Time           |
++===============================+=======================================+================+
+| ``make signoff``              | synthesis to GDS, views, timing and   | 128 min        |
+| with ``SIGNOFF_RECORD``       | power reports; SIGNOFF PASS, 28       |                |
+| set to ``--record``           | checks, the goals among them; own     |                |
+|                               | checks passed but the latency bound,  |                |
+|                               | which is pending; figures recorded    |                |
++-------------------------------+---------------------------------------+----------------+
+| ``signoff run`` with          | not yet made                          |                |
+| ``--release``                 |                                       |                |
++-------------------------------+---------------------------------------+----------------+
+
+3.4 Open in 1.3
+---------------
+
+- The ``clk`` register latency at SS is 363.6 ps against 360 ps, pending.
+- The release bars run on r13's layout is not yet made.
+- The macro gates drive their macros' clock pins directly. The tracker's
+  pins read 87.2 ps of slew at SS and 60.7 ps at TT, over the tree's aim of
+  60 ps at SS and within the macros' limit of 227 ps (IDE slice design
+  review, finding J1). The review's six minor findings are listed there.
+- The netlist runs of the workload draw other traffic than the RTL run
+  (2,818 against 2,709 descriptors), because the simulator orders the
+  testbench's random draws by process, and the bench is locked.
+- Whether the 7,462 setup repair buffers, most of them placed before the
+  tree under ideal clocks, are all needed was not tested.
+- The items open in 1.2 (section 4.4) stay open, but for the setup margin
+  at SS and the unneeded hold cells, which release 1.3 closes.
+
+4. Release 1.2
+==============
+
+4.1 Changes
 -----------
 
 Release 1.2 is built as an ECO, as the table lists.
@@ -191,7 +304,7 @@ stand applied in ``rtl/`` and ``tb/``, ``eco/`` and
 ``signoff/ide_slice_eco.toml`` were removed, and main builds one layout
 from the patched RTL.
 
-3.2 Targets
+4.2 Targets
 -----------
 
 Every target of the specification stands on the ECO's layout, and the ECO
@@ -225,7 +338,7 @@ address register gate. Hold, power and the ratios stay where r11 left them.
 The frozen check finds the ports, pins, pin order, outline, clock tree and
 placement of the 1.1 layout unchanged.
 
-3.3 Release run
+4.3 Release run
 ---------------
 
 The release run was made in a fresh clone of commit ``7ad4430`` with an
@@ -265,7 +378,7 @@ clean clone with an empty home) passed on commit ``54757e6`` in 20 minutes.
 The commits after it, up to ``6b23bec``, change the reading aid's print
 loop and the r12 record, which CI does not run.
 
-3.4 Open in 1.2
+4.4 Open in 1.2
 ---------------
 
 - Setup at SS in sign-off fell from +42.0 to +17.5 ps, on the path through
@@ -283,17 +396,17 @@ loop and the r12 record, which CI does not run.
   ignored, and a core register write cut by ``rst_n`` may take effect even
   where it ends with ``apb_pslverr`` (findings H1 and H2). The RTL is
   unchanged there.
-- The mutant survivors of section 5.3 are the same on the patched RTL as
+- The mutant survivors of section 6.3 are the same on the patched RTL as
   on 1.1.
 - 6 of the 75,295 compare points of the sign-off's rtl check, in the GHASH
   multiplier, rest on random simulation and not on proof (7 in r11).
-- The items open in 1.1 (section 4.4) and 1.0 (section 5.3) stay open, but
+- The items open in 1.1 (section 5.4) and 1.0 (section 6.3) stay open, but
   for the idle macro target, which was withdrawn.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
-4.1 Changes
+5.1 Changes
 -----------
 
 The table lists what changed from release 1.0 and what it gained.
@@ -319,7 +432,7 @@ The table lists what changed from release 1.0 and what it gained.
 |                                    | the worst paths of each macro group                        |
 +------------------------------------+------------------------------------------------------------+
 
-4.2 Targets
+5.2 Targets
 -----------
 
 The table gives the targets of release 1.1 with the figures of r11 beside
@@ -341,7 +454,7 @@ and the gates left no clock or switching power. No clock or enable can
 lower leakage, and the kit has no power switch cell and the macros no sleep
 pin, so the item stands in ``signoff/pending`` with its figure.
 
-4.3 Release run
+5.3 Release run
 ---------------
 
 The release run was made in a fresh clone of commit ``be64b19`` with an
@@ -371,12 +484,12 @@ again on the r11 layout from the release commit and gave the same result
 lines. The run record is r11 (run table and record in ``runs/``), and its
 figures are recorded in ``runs/signoff.csv``.
 
-4.4 Open in 1.1
+5.4 Open in 1.1
 ---------------
 
 - The idle macro power target (0.5 mW) was missed at 1.418 mW, the macros'
   Liberty leakage, and stood in ``signoff/pending``. Release 1.2 withdrew
-  it (section 3.2).
+  it (section 4.2).
 - By the hold cell check's rule, 2,091 of the 2,897 hold cells of r11 are
   needed by no mode and corner on the routed parasitics. The rule leaves
   out the change of load and slew that taking them out would bring. No run
@@ -387,11 +500,11 @@ figures are recorded in ``runs/signoff.csv``.
   Sign-off read a latency of 0.424 ns and a skew of 50.1 ps at SS in r11.
   The ECO of r12 left the tree unchanged, and r12's routed timing report
   gives 423.4 ps and 51.6 ps (``clk``, SS).
-- The items open in 1.0 (section 5.3) stay open, but the worst setup path
+- The items open in 1.0 (section 6.3) stay open, but the worst setup path
   no longer starts at an SRAM, and global routing leaves 396 tracks of
   overflow, which the detailed router clears.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 of ``ide_slice`` is the frozen RTL laid out on the 3:2 die and
@@ -415,7 +528,7 @@ Release bars            SIGNOFF PASS, 29 checks passed, the record check
 Own checks              all passed
 ======================= ======================================================
 
-5.1 Release run
+6.1 Release run
 ---------------
 
 The release run was made in a fresh clone of commit ``385d770`` with the
@@ -442,7 +555,7 @@ recorded in ``runs/signoff.csv``, and the check lines, own checks, timing
 summaries and power tables are committed in ``runs/`` as excerpts of the
 run.
 
-5.2 Closed in 1.0
+6.2 Closed in 1.0
 -----------------
 
 Every target of the specification is met on r10. The table gives the main
@@ -462,7 +575,7 @@ Idle and quarter-load ratios     10.42% and 37.60% (limits 12% and 40%)
 SLVT share, gated flops          5.03%, 98.92%
 ================================ ============================================
 
-5.3 Open in 1.0
+6.3 Open in 1.0
 ---------------
 
 Nothing was on the pending list. The items below were known and stayed open.
@@ -487,7 +600,7 @@ Nothing was on the pending list. The items below were known and stayed open.
   Throughput stays at 100% (r12, sign-off goals).
 - No mirrored or rotated placement of the block was built or checked.
 
-6. Hand-off folder
+7. Hand-off folder
 ==================
 
 ``make handoff`` writes ``build/ide_slice/handoff/``, the views of the
