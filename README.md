@@ -10,50 +10,52 @@ restores request order per stream, and writes verified data to the fabric
 over AXI4. It is built flat in ASAP7 at 1.06 GHz with eleven SRAM macros,
 from SystemVerilog RTL through a Tcl flow driven by make.
 
-![Routed layout, run r12](doc/layout.png)
+![Routed layout, run r13](doc/layout.png)
 
-**State.** Release 1.2 is the signed-off release. It is the routed 1.1
-layout with a functional ECO, after which every unit behind a masked port
-handshake takes only what its port accepted (finding G5). Run r12 built it
-from commit `7ad4430`, and `make signoff` ended **SIGNOFF PASS**. The
-release bars run (`signoff run --release`) on r12's layout from commit
-`c46851a` ended **SIGNOFF PASS** as well, with nothing pending. Main now
-holds release 1.3, which implements the block again from the 1.1 RTL with
-the ECO's patch merged in and the 1.2 testbench. Its layout (run r13) is
-being built, so the figures below are r12's until then.
+**State.** Main holds release 1.3, which builds the block again from the
+RTL of release 1.2, with the handshake ECO's patch merged into `rtl/` and
+the locked testbench in `tb/`, and recovers the clock latency, hold repair
+and setup margin that releases 1.1 and 1.2 gave away. Run r13 built it from
+commit `b4303f6` in a clean clone with an empty build folder, and `make
+signoff` ended **SIGNOFF PASS** with 28 checks, the goals of release 1.3
+among them. Every own check passed but the latency bound, which stands in
+`signoff/pending`. The release bars run (`signoff run --release`) on r13's
+layout has not been made yet, so release 1.2 (run r12, commit `7ad4430`)
+remains the last release whose release bars passed. The figures below are
+r13's and come from commit `b4303f6`.
 
 ## Targets and results
 
-The table gives the targets against the results of r12 on the layout of
-release 1.2, with the run and the check that gave each figure.
+The table gives the targets against the results of r13, with the check that
+gave each figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps | +17.5 ps | r12, sign-off |
-| Hold, every mode and corner | no negative slack | +2.3 ps at FF, +14.2 ps at SS | r12, sign-off |
-| Setup after placement | within 5% (-47 ps) | 0 ps WNS | r11, placement |
-| Cells | about 92,000 planned, ceiling 100,000 | 91,805 synthesized (1.1 RTL), 106,800 routed | r12, synthesis and final report |
-| Throughput | 100% | 100% (workload, posted_priority) | r12, sign-off goals |
-| Power on the workload | at most 80 mW | 72.7 mW | r12, sign-off goal |
-| Idle power | at most 12% of full load | 9.86% | r12, own check |
-| Quarter-load power | at most 40% of full load | 36.59% | r12, own check |
-| Macro Liberty power at quarter load | at most 6 mW | 3.189 mW | r12, own check |
-| Macro Liberty power in idle | views' leakage alone | 1.418 mW, internal and switching 0 | r12, own check |
-| SRAM enables | none in idle, addressed banks only | none in idle, one key set and one hold bank an access at quarter load | r12, own check |
-| Flops behind clock gates | at least 95% | 98.92% | r12, own check |
-| Vt mix | SLVT at most 25% | 5.64% | r12, own check |
-| Static IR drop | 2.4% at full load | 0.95% VDD, 0.99% VSS | r12, sign-off |
-| DRC | none | 0 on 111 drawn windows of 551 | r12, sign-off |
-| Mutants killed | 85% and 70% | 90% (27 of 30), 85% (17 of 20) | r12, sign-off |
-| Coverage | 90% of lines and branches | 99.5% of lines, 96.7% of branches | r12, sign-off |
-| Die | 3:2, at most 52,971 um2 | 281.880 x 187.920 um, 52,970.9 um2 | r12, sign-off goals |
-| ECO of release 1.2 | at most 9 cells added, none removed or moved, at most 24 nets rerouted | 9, 0, 0 and 22 | r12, sign-off goals |
-| 1.1 layout under the ECO | ports, pins, pin order, outline, clock tree and placement unchanged | unchanged | r12, sign-off frozen check |
-| Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 30 checks | r12's layout, commit `c46851a` |
+| Core clock, setup at SS | 943 ps, release 1.3 at least +42 ps | +81.1 ps | sign-off goal |
+| Hold, every mode and corner | no negative slack | +3.6 ps at FF, +9.3 ps at SS | sign-off |
+| `clk` register latency at SS | release 1.3 at most 360 ps | 363.6 ps (pending) | own clock budget check |
+| `clk` register skew at SS | release 1.3 at most 51.6 ps | 49.3 ps | own clock budget check |
+| Hold repair cells | release 1.3 at most 1,200 | 791, of which 615 needed by a mode and corner | own hold cell check |
+| Cells | about 92,000 planned, ceiling 100,000 | 91,501 synthesized, 104,413 routed | synthesis and final report |
+| Cell area | release 1.3 at most 17,649 um2 (r12) | 17,593.0 um2 | sign-off goal |
+| Throughput | 100% | 100% (workload, posted_priority) | sign-off goals |
+| Power on the workload | at most 80 mW, release 1.3 at most 72.713 mW (r12) | 72.6 mW | sign-off goal |
+| Idle power | at most 12% of full load | 10.36% | own power check |
+| Quarter-load power | at most 40% of full load | 36.76% | own power check |
+| Macro Liberty power at quarter load | at most 6 mW | 3.188 mW | own power check |
+| Macro Liberty power in idle | views' leakage alone | 1.418 mW | own power check |
+| SRAM enables | none in idle, addressed banks only | none in idle, one key set and one hold bank an access at quarter load | own check |
+| Flops behind clock gates | at least 95% | 98.90% | own check |
+| Vt mix | SLVT at most 25% | 5.39% | own check |
+| Static IR drop | 2.4% at full load | 0.97% VDD, 1.04% VSS | sign-off |
+| DRC | none | 0 on 111 drawn windows of 551 | sign-off |
+| Mutants killed | 85% and 70%, release 1.3 no lower than r12 | 90% (27 of 30), 85% (17 of 20) | sign-off goals |
+| Coverage | 90% of lines and branches, release 1.3 no lower than r12 | 99.5% of lines, 96.7% of branches | sign-off goals |
+| Die, pins and pin order | 3:2, at most 52,971 um2, those of release 1.2 | 281.880 x 187.920 um, LEF and pin order equal to 1.2's | sign-off, pin order check |
 
-The sign-off checks, the power of each workload and the notes of each run
-are in `doc/release.rst` and the run records (`runs/r12_release_1_2.rst`
-for release 1.2).
+The sign-off checks, the power of each workload, the trials and the notes
+of each run are in `doc/release.rst` and the run records
+(`runs/r13_release_1_3.rst` for release 1.3).
 
 ## Using it
 
@@ -91,16 +93,23 @@ which is the project's sign-off. Only SIGNOFF PASS is signed off.
 
 ## Open items
 
-- Setup at SS fell from +42.0 ps (r11) to +17.5 ps (r12) on the path from
-  `fab_awready` through its new mask gate.
+- The `clk` register latency at SS is 363.6 ps against the release's
+  360 ps, after the trials of the r13 record. It stands in
+  `signoff/pending`.
+- The release bars run on r13's layout is still to be made.
+- The eleven macro gates drive their macros' clock pins directly, and the
+  tracker's pins read 87.2 ps of slew at SS and 60.7 ps at TT (design
+  review, finding J1), within the macros' own limit but over the tree's
+  aim.
 - The reset window case cannot see the masks of `aes_tx_ready` and
   `fab_awready`, and sees those of the ingress and the response channel
   only in part (findings H7 and H8). The mask's asynchronous fall into unit
   logic (H5) rests on reasoning alone.
 - Mutant survivors 1, 18, 20, 91, 94 and 99 are answered in `tb/README.rst`,
   but only 94 by a proof.
-- 2,091 of the 2,897 hold cells are needed by no mode and corner by the
-  hold cell check's rule (r11), and no run removed them.
-- The layout of release 1.3 (r13) is not yet built or signed off.
+- The netlist runs of the workload draw other traffic than the RTL run,
+  because the simulator orders the bench's random draws by process (r13
+  record, section 7).
+- Whether the 7,462 setup repair buffers are all needed was not tested.
 
 `doc/release.rst` lists every open item of each release.
