@@ -243,6 +243,10 @@ difference between the two commits (run record of r13, section 9).
 | ``--release``                 |                                       |                |
 +-------------------------------+---------------------------------------+----------------+
 
+CI (``.ci/run`` in a clean clone with an empty home) passed on commit
+``4714067`` in 18 minutes. The commits after it change documents, run
+records and excerpts, which CI does not read.
+
 3.4 Open in 1.3
 ---------------
 
