@@ -14,6 +14,19 @@ SIGNOFF_RECORD ?=
 DESIGN_JSON ?= design.json
 BUILD       := build/$(DESIGN)
 
+# Speed grades. The layout is built at the faster one and signed off at
+# both, and GRADE picks the grade of the reports and own checks. The
+# specification's grade keeps the design's own name.
+GRADES       := 1200 1060
+LAYOUT_GRADE := 1200
+GRADE        ?= $(LAYOUT_GRADE)
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) is none of the speed grades $(GRADES))
+endif
+grade_name = $(DESIGN)$(if $(filter 1060,$(1)),,_$(1))
+GRADE_NAME := $(call grade_name,$(GRADE))
+GRADE_JSON := $(patsubst $(DESIGN)%,design%,$(GRADE_NAME)).json
+
 .DEFAULT_GOAL := ci-flow
 .DELETE_ON_ERROR:
 .PHONY: FORCE signoff handoff ci-flow synth floorplan place check-floorplan ir picture equiv equiv-synth early sim clean ci function-checks
@@ -56,10 +69,13 @@ design_field = $(shell python3 scripts/design_field.py $(DESIGN_JSON) $(1))
 RTL_FILES   = $(call design_field,files)
 BENCH_TOP   = $(call design_field,bench.top)
 BENCH_FILES = $(call design_field,bench.files)
-PERIOD_NS   = $(call design_field,clocks.0.period_ns)
+PERIOD_NS   = $(shell python3 scripts/design_field.py $(GRADE_JSON) clocks.0.period_ns)
 
-SDC      := constraints/$(DESIGN)_func.sdc
-SCAN_SDC := constraints/$(DESIGN)_scan.sdc
+# The layout's constraints, and those of the grade under check
+SDC       := constraints/$(call grade_name,$(LAYOUT_GRADE))_func.sdc
+GRADE_SDC := constraints/$(GRADE_NAME)_func.sdc
+SCAN_SDC  := constraints/$(DESIGN)_scan.sdc
+FUNC_SDC_COMMON := constraints/$(DESIGN)_func_common.sdc
 
 export SDC SCAN_SDC
 
@@ -74,7 +90,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	@$(STAMP) $@ $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(SDC) $(LIB_FILES) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	@$(STAMP) $@ $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(SDC) $(FUNC_SDC_COMMON) $(LIB_FILES) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	  -- "$(SYNTH_VERSION)" "effort $(SYNTH_EFFORT)"
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
@@ -111,7 +127,7 @@ run_steps = $(foreach step,$(1),\
 floorplan: $(FLOORPLAN_DB)
 
 $(FLOORPLAN_DIR)/inputs.sha256: FORCE | $(SYNTH_NETLIST)
-	@$(STAMP) $@ $(SYNTH_NETLIST) $(FLOORPLAN_STEPS:%=flow/%.tcl) $(LAYOUT_SETTINGS) $(SDC) $(SCAN_SDC) $(KIT_VIEWS) \
+	@$(STAMP) $@ $(SYNTH_NETLIST) $(FLOORPLAN_STEPS:%=flow/%.tcl) $(LAYOUT_SETTINGS) $(SDC) $(FUNC_SDC_COMMON) $(SCAN_SDC) $(KIT_VIEWS) \
 	  -- "$(LAYOUT_VERSION)"
 
 $(FLOORPLAN_DB) $(FLOORPLAN_DEF) &: $(FLOORPLAN_DIR)/inputs.sha256
@@ -122,7 +138,7 @@ $(FLOORPLAN_DB) $(FLOORPLAN_DEF) &: $(FLOORPLAN_DIR)/inputs.sha256
 place: $(PLACE_DEF)
 
 $(PLACE_DIR)/inputs.sha256: FORCE | $(FLOORPLAN_DB)
-	@$(STAMP) $@ $(FLOORPLAN_DB) $(PLACE_STEPS:%=flow/%.tcl) $(LAYOUT_SETTINGS) $(SDC) $(SCAN_SDC) $(KIT_VIEWS) \
+	@$(STAMP) $@ $(FLOORPLAN_DB) $(PLACE_STEPS:%=flow/%.tcl) $(LAYOUT_SETTINGS) $(SDC) $(FUNC_SDC_COMMON) $(SCAN_SDC) $(KIT_VIEWS) \
 	  -- "$(LAYOUT_VERSION)"
 
 $(PLACE_DB) $(PLACE_DEF) $(PLACE_NETLIST) &: $(PLACE_DIR)/inputs.sha256
@@ -189,15 +205,17 @@ $(EQUIV_DIR)/verdict.txt: $(EQUIV_DIR)/inputs.sha256
 # Constraints and taps on the placed design
 #------------------------------------------------------------------------------
 SIGNOFF        ?= signoff
-SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+SIGNOFF_CONFIG ?= signoff/$(GRADE_NAME).toml
 EARLY_DIR      := $(BUILD)/early
 
-# The lock check reads files outside the project, so this runs every time
+# The lock check reads files outside the project, so this runs every time,
+# for each grade
 early: $(PLACE_DEF)
 	mkdir -p $(EARLY_DIR)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACE_DEF) > $(EARLY_DIR)/early.log 2>&1 \
-	  || { tail -n 40 $(EARLY_DIR)/early.log; exit 1; }
-	@tail -n 1 $(EARLY_DIR)/early.log
+	$(foreach grade,$(GRADES),\
+	  $(SIGNOFF) run signoff/$(call grade_name,$(grade)).toml -j $(THREADS) --early $(PLACE_DEF) \
+	    > $(EARLY_DIR)/early_$(grade).log 2>&1 || { tail -n 40 $(EARLY_DIR)/early_$(grade).log; exit 1; }; \
+	  echo "$(grade): $$(tail -n 1 $(EARLY_DIR)/early_$(grade).log)";)
 
 #------------------------------------------------------------------------------
 # Testbench
@@ -212,7 +230,7 @@ SIM_MODELS := $(wildcard tb/models/*.sv) $(CELL_MODELS)
 sim: $(SIM_DIR)/passed
 
 $(SIM_DIR)/inputs.sha256: FORCE
-	@$(STAMP) $@ $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS) -- "$(SIM_VERSION)"
+	@$(STAMP) $@ $(DESIGN_JSON) $(GRADE_JSON) $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS) -- "$(SIM_VERSION)" "period $(PERIOD_NS)"
 
 $(SIM_DIR)/passed: $(SIM_DIR)/inputs.sha256
 	@test -n "$(BENCH_TOP)" || { echo "sim: $(DESIGN_JSON) names no bench"; exit 1; }
@@ -254,13 +272,15 @@ include tests/unit/unit.mk
 #------------------------------------------------------------------------------
 ci-flow: synth floorplan place check-floorplan equiv
 
-# Design description, testbench and mutants by the sign-off command
+# Design description, testbench and mutants by the sign-off command, at the
+# specification's grade
 CI_CHECKS   ?= lock,design,bench,coverage,mutants
 FUNCTION_DIR := $(BUILD)/signoff_function
+FUNCTION_CONFIG ?= signoff/$(DESIGN).toml
 
 function-checks:
 	mkdir -p $(FUNCTION_DIR)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_CHECKS) --out $(FUNCTION_DIR) > $(FUNCTION_DIR).log 2>&1 \
+	$(SIGNOFF) run $(FUNCTION_CONFIG) -j $(THREADS) --only $(CI_CHECKS) --out $(FUNCTION_DIR) > $(FUNCTION_DIR).log 2>&1 \
 	  || { tail -n 60 $(FUNCTION_DIR).log; exit 1; }
 	@grep -E '^(SIGNOFF|  *(pass|fail|FAIL|open))' $(FUNCTION_DIR).log | tail -n 20
 
@@ -332,14 +352,18 @@ check-pin-order: $(PIN_ORDER_DEF) $(BUMP_REPORT)
 #------------------------------------------------------------------------------
 # Sign-off: the whole command on the final layout, then the own checks
 #------------------------------------------------------------------------------
+# One grade after the other, since a whole run takes most of the memory
 SIGNOFF_DIR := $(BUILD)/signoff_full
 
 .PHONY: handoff signoff
 handoff: handoff-folder
 
 signoff: handoff gds check-power-sources check-pin-order
-	mkdir -p $(SIGNOFF_DIR)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR) > $(SIGNOFF_DIR).log 2>&1; \
-	  status=$$?; tail -n 1 $(SIGNOFF_DIR).log; \
-	  $(MAKE) --no-print-directory checks THREADS=$(THREADS) || status=1; \
-	  exit $$status
+	@status=0; \
+	$(foreach grade,$(GRADES),\
+	  mkdir -p $(SIGNOFF_DIR)_$(grade); \
+	  $(SIGNOFF) run signoff/$(call grade_name,$(grade)).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) \
+	    --out $(SIGNOFF_DIR)_$(grade) > $(SIGNOFF_DIR)_$(grade).log 2>&1 || status=1; \
+	  echo "$(grade): $$(tail -n 1 $(SIGNOFF_DIR)_$(grade).log)"; \
+	  $(MAKE) --no-print-directory checks GRADE=$(grade) THREADS=$(THREADS) || status=1;) \
+	exit $$status

@@ -47,13 +47,41 @@ proc read_corner_libraries {} {
 
 # Both modes in one session: functional at SS and FF, and scan shift at the
 # same corners. Repairs then see the shift paths, whose hold matters as much.
-proc read_modes {} {
+# Each mode's constraints pick its port reference register from the clock
+# arrivals, so the wires are loaded into the mode's scenes before its file is
+# read: estimated from placement or global routes, extracted, or from the
+# SPEF files named by a pattern with %s for the corner.
+proc read_modes {{wires none}} {
+  load_wires $wires {SS FF}
   read_constraints [require_env SDC] func
   set_mode scan
   define_scene scan_SS -mode scan -liberty [require_env LIB_FILES]
   define_scene scan_FF -mode scan -liberty [require_env LIB_FILES_FAST]
+  load_wires $wires {scan_SS scan_FF}
   read_constraints [require_env SCAN_SDC] scan
   set_mode func
+}
+
+proc load_wires {wires scenes} {
+  lassign $wires kind spef
+  switch -- $kind {
+    none {}
+    placement -
+    global_routing {
+      estimate_parasitics -$kind
+    }
+    extracted {
+      extract_parasitics -for_timing -ext_model_file [file join $::platform_dir rcx_patterns.rules]
+    }
+    spef {
+      foreach scene $scenes {
+        read_spef -corner $scene [format $spef [string map {scan_ ""} $scene]]
+      }
+    }
+    default {
+      error "unknown wires for the constraints: $wires"
+    }
+  }
 }
 
 proc set_repair_cells {} {
@@ -166,6 +194,22 @@ proc read_constraints {{sdc ""} {mode ""}} {
     }
     error "[llength $::empty_queries] constraint queries in $sdc match nothing"
   }
+}
+
+# A grade's constraints source the file that both grades share. Its text
+# takes the place of the source line, for readers of the constraint text.
+proc sdc_text {sdc} {
+  set channel [open $sdc]
+  set lines {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*source\s+(constraints/\S+)\s*$} $line -> included]} {
+      lappend lines [sdc_text $included]
+    } else {
+      lappend lines $line
+    }
+  }
+  close $channel
+  return [join $lines \n]
 }
 
 #------------------------------------------------------------------------------

@@ -111,9 +111,10 @@ clock_tree_synthesis \
 # Port budgets against the tree
 #------------------------------------------------------------------------------
 # The port delays count from the registers' mean clock arrival, which exists
-# only once the tree is built, so the constraints are read again.
+# only once the tree is built, so the constraints are read again, on the
+# placement's wire estimate.
 set ::clock_tree_built 1
-read_modes
+read_modes placement
 
 #------------------------------------------------------------------------------
 # Timing repair

@@ -5,8 +5,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage 10_global_route read_corner_libraries
-set ::clock_tree_built 1
-read_modes
 set_wire_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -50,5 +48,6 @@ save_result
 set violations [route_violations [file join $report_dir detail_route_drc.rpt]]
 write_report detail_route_drc.txt "Router violations after detailed routing: $violations"
 
-extract_parasitics -for_timing -ext_model_file [file join $platform_dir rcx_patterns.rules]
+set ::clock_tree_built 1
+read_modes extracted
 report_stage detail_route

@@ -5,8 +5,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage 11_detail_route read_corner_libraries
-set ::clock_tree_built 1
-read_modes
 set_wire_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_repair_cells
@@ -14,7 +12,8 @@ set_repair_cells
 set block [ord::get_db_block]
 set rules [file join $platform_dir rcx_patterns.rules]
 
-extract_parasitics -for_timing -ext_model_file $rules
+set ::clock_tree_built 1
+read_modes extracted
 report_stage eco_before
 
 #------------------------------------------------------------------------------
@@ -58,9 +57,7 @@ puts [format "ECO: setup %.1f ps, hold %.1f ps, %d limit violations, %d router m
 # Hold uncertainty of every clock in both modes, raised by extra ps over the
 # value that the mode's constraints set
 proc sdc_hold_uncertainty {sdc} {
-  set channel [open $sdc]
-  set values [regexp -all -inline -line {^\s*set_clock_uncertainty\s+-hold\s+([0-9.]+)\s} [read $channel]]
-  close $channel
+  set values [regexp -all -inline -line {^\s*set_clock_uncertainty\s+-hold\s+([0-9.]+)\s} [sdc_text $sdc]]
   set values [lsort -unique [lmap {line value} $values {set value}]]
   if {[llength $values] != 1} {
     error "$sdc sets [llength $values] different hold uncertainties"

@@ -5,8 +5,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage 12_eco read_corner_libraries
-set ::clock_tree_built 1
-read_modes
 set_wire_values
 
 set block [ord::get_db_block]
@@ -39,19 +37,14 @@ extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 foreach corner {SS FF} {
   write_spef [file join $out_dir ${design_name}_$corner.spef]
 }
-foreach corner {SS FF} {
-  read_spef -corner $corner [file join $out_dir ${design_name}_$corner.spef]
-}
-foreach corner {SS FF} {
-  read_spef -corner scan_$corner [file join $out_dir ${design_name}_$corner.spef]
-}
 
 #------------------------------------------------------------------------------
 # Constraints by mode
 #------------------------------------------------------------------------------
-foreach mode {func scan} {
-  write_sdc -mode $mode [file join $out_dir ${design_name}_$mode.sdc]
-}
+# Read on the extracted wires of each corner, as sign-off reads them. The
+# hand-off takes each grade's constraints from its routed timing reports.
+set ::clock_tree_built 1
+read_modes [list spef [file join $out_dir ${design_name}_%s.spef]]
 
 #------------------------------------------------------------------------------
 # Reports

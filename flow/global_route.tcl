@@ -5,8 +5,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage 9_cts read_corner_libraries
-set ::clock_tree_built 1
-read_modes
 set_wire_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_repair_cells
@@ -25,7 +23,10 @@ global_route \
   -congestion_report_file [file join $report_dir global_route_congestion.rpt] \
   -verbose
 
-estimate_parasitics -global_routing
+# The routes' wires come before the constraints, which pick the port
+# reference register from the clock arrivals
+set ::clock_tree_built 1
+read_modes global_routing
 report_tns_summary global_route_before_repair
 
 #------------------------------------------------------------------------------

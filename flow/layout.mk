@@ -17,8 +17,7 @@ FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
 CORNERS    := SS FF
 MODES      := func scan
 FINAL_VIEWS := $(FINAL_DEF) $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).lef \
-  $(CORNERS:%=$(FINAL_DIR)/$(DESIGN)_%.lib) $(CORNERS:%=$(FINAL_DIR)/$(DESIGN)_%.spef) \
-  $(MODES:%=$(FINAL_DIR)/$(DESIGN)_%.sdc)
+  $(CORNERS:%=$(FINAL_DIR)/$(DESIGN)_%.lib) $(CORNERS:%=$(FINAL_DIR)/$(DESIGN)_%.spef)
 
 .PHONY: cts route eco final gds handoff-folder timing-reports layout-picture doc-picture
 
@@ -32,7 +31,7 @@ check_results = @for result in $(2); do \
 cts: $(CTS_DB)
 
 $(CTS_DIR)/inputs.sha256: FORCE | $(PLACE_DB)
-	@$(STAMP) $@ $(PLACE_DB) flow/cts.tcl $(LAYOUT_SETTINGS) $(SDC) $(SCAN_SDC) $(KIT_VIEWS) \
+	@$(STAMP) $@ $(PLACE_DB) flow/cts.tcl $(LAYOUT_SETTINGS) $(SDC) $(FUNC_SDC_COMMON) $(SCAN_SDC) $(KIT_VIEWS) \
 	  -- "$(LAYOUT_VERSION)"
 
 $(CTS_DB): $(CTS_DIR)/inputs.sha256
@@ -48,7 +47,7 @@ ROUTE_STEPS := global_route detail_route
 route: $(ROUTE_DB)
 
 $(ROUTE_DIR)/inputs.sha256: FORCE | $(CTS_DB)
-	@$(STAMP) $@ $(CTS_DB) $(ROUTE_STEPS:%=flow/%.tcl) $(LAYOUT_SETTINGS) $(SDC) $(SCAN_SDC) $(KIT_VIEWS) \
+	@$(STAMP) $@ $(CTS_DB) $(ROUTE_STEPS:%=flow/%.tcl) $(LAYOUT_SETTINGS) $(SDC) $(FUNC_SDC_COMMON) $(SCAN_SDC) $(KIT_VIEWS) \
 	  -- "$(LAYOUT_VERSION)"
 
 $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
@@ -62,7 +61,7 @@ $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
 eco: $(ECO_DB)
 
 $(ECO_DIR)/inputs.sha256: FORCE | $(ROUTE_DB)
-	@$(STAMP) $@ $(ROUTE_DB) flow/eco.tcl $(LAYOUT_SETTINGS) $(SDC) $(SCAN_SDC) $(KIT_VIEWS) \
+	@$(STAMP) $@ $(ROUTE_DB) flow/eco.tcl $(LAYOUT_SETTINGS) $(SDC) $(FUNC_SDC_COMMON) $(SCAN_SDC) $(KIT_VIEWS) \
 	  -- "$(LAYOUT_VERSION)"
 
 $(ECO_DB): $(ECO_DIR)/inputs.sha256
@@ -77,7 +76,7 @@ $(ECO_DB): $(ECO_DIR)/inputs.sha256
 final: $(FINAL_VIEWS)
 
 $(FINAL_DIR)/inputs.sha256: FORCE | $(ECO_DB)
-	@$(STAMP) $@ $(ECO_DB) flow/final.tcl flow/views.tcl $(LAYOUT_SETTINGS) $(SDC) $(SCAN_SDC) $(KIT_VIEWS) \
+	@$(STAMP) $@ $(ECO_DB) flow/final.tcl flow/views.tcl $(LAYOUT_SETTINGS) $(SDC) $(FUNC_SDC_COMMON) $(SCAN_SDC) $(KIT_VIEWS) \
 	  -- "$(LAYOUT_VERSION)"
 
 $(FINAL_VIEWS) &: $(FINAL_DIR)/inputs.sha256
@@ -117,23 +116,26 @@ $(FINAL_GDS): $(FINAL_DIR)/gds_inputs.sha256
 # Routed timing reports
 #------------------------------------------------------------------------------
 # One session for each mode and corner, from the final netlist, the SPEF of
-# the corner and the committed constraints of the mode
-TIMING_DIR     := $(FINAL_DIR)/timing
+# the corner and the committed constraints of the mode at the grade. Each
+# session also writes its constraints as the timer read them, which the
+# top level takes.
+TIMING_DIR     := $(FINAL_DIR)/timing_$(GRADE)
 TIMING_RUNS    := $(foreach mode,$(MODES),$(CORNERS:%=$(mode)_%))
 TIMING_REPORTS := $(TIMING_RUNS:%=$(TIMING_DIR)/%.summary.txt)
 
 timing-reports: $(TIMING_REPORTS)
 
 $(TIMING_DIR)/inputs.sha256: FORCE | $(FINAL_VIEWS)
-	@$(STAMP) $@ $(FINAL_DIR)/$(DESIGN).v $(CORNERS:%=$(FINAL_DIR)/$(DESIGN)_%.spef) $(SDC) $(SCAN_SDC) \
-	  flow/timing_reports.tcl $(LAYOUT_SETTINGS) $(KIT_VIEWS) -- "$(LAYOUT_VERSION)"
+	@$(STAMP) $@ $(FINAL_DIR)/$(DESIGN).v $(CORNERS:%=$(FINAL_DIR)/$(DESIGN)_%.spef) $(GRADE_SDC) \
+	  $(FUNC_SDC_COMMON) $(SCAN_SDC) flow/timing_reports.tcl $(LAYOUT_SETTINGS) $(KIT_VIEWS) \
+	  -- "$(LAYOUT_VERSION)"
 
 $(TIMING_REPORTS) &: $(TIMING_DIR)/inputs.sha256
-	rm -f $(TIMING_DIR)/*.rpt $(TIMING_DIR)/*.txt $(TIMING_DIR)/*.log
+	rm -f $(TIMING_DIR)/*.rpt $(TIMING_DIR)/*.txt $(TIMING_DIR)/*.log $(TIMING_DIR)/*.sdc
 	$(foreach run,$(TIMING_RUNS),\
 	  export OUT_DIR=$(TIMING_DIR) NETLIST=$(FINAL_DIR)/$(DESIGN).v \
 	    MODE=$(word 1,$(subst _, ,$(run))) CORNER=$(word 2,$(subst _, ,$(run))) \
-	    MODE_SDC=constraints/$(DESIGN)_$(word 1,$(subst _, ,$(run))).sdc \
+	    MODE_SDC=$(if $(filter func_%,$(run)),$(GRADE_SDC),$(SCAN_SDC)) \
 	    SPEF=$(FINAL_DIR)/$(DESIGN)_$(word 2,$(subst _, ,$(run))).spef; \
 	  $(call timing_session,flow/timing_reports.tcl,$(TIMING_DIR)/$(run).log) \
 	  || { tail -n 30 $(TIMING_DIR)/$(run).log; exit 1; };)
@@ -143,14 +145,24 @@ $(TIMING_REPORTS) &: $(TIMING_DIR)/inputs.sha256
 #------------------------------------------------------------------------------
 # Hand-off views
 #------------------------------------------------------------------------------
+# One layout and its views serve both grades. Each grade brings its routed
+# timing reports with its constraints, and the power reports of its workloads.
 HANDOFF_FILES := $(FINAL_GDS) $(FINAL_VIEWS)
 
-handoff-folder: $(HANDOFF_FILES) $(TIMING_REPORTS)
+.PHONY: grade-reports
+grade-reports: $(TIMING_REPORTS) $(POWER_REPORTS)
+
+handoff-folder: $(HANDOFF_FILES)
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory grade-reports GRADE=$(grade) THREADS=$(THREADS) &&) true
 	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/timing
+	mkdir -p $(HANDOFF_DIR)
 	cp $(HANDOFF_FILES) $(HANDOFF_DIR)/
-	cp $(TIMING_DIR)/*.rpt $(TIMING_DIR)/*.summary.txt $(HANDOFF_DIR)/timing/
-	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_FILES)) timing/* > SHA256SUMS
+	$(foreach grade,$(GRADES),\
+	  mkdir -p $(HANDOFF_DIR)/timing_$(grade) $(HANDOFF_DIR)/power_$(grade); \
+	  cp $(FINAL_DIR)/timing_$(grade)/*.rpt $(FINAL_DIR)/timing_$(grade)/*.summary.txt $(FINAL_DIR)/timing_$(grade)/*.sdc \
+	    $(HANDOFF_DIR)/timing_$(grade)/; \
+	  cp $(BUILD)/checks/final_$(grade)/power/* $(HANDOFF_DIR)/power_$(grade)/;)
+	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_FILES)) timing_*/* power_*/* > SHA256SUMS
 
 #------------------------------------------------------------------------------
 # Picture of the final layout

@@ -404,6 +404,8 @@ foreach kind {slew capacitance fanout} {
 #------------------------------------------------------------------------------
 # Summary
 #------------------------------------------------------------------------------
+write_sdc -no_timestamp $prefix.sdc
+
 set channel [open $prefix.summary.txt w]
 puts $channel "$design_name $mode $corner, [file tail [require_env SPEF]], [file tail [require_env MODE_SDC]]"
 puts $channel [join $lines \n]

@@ -30,9 +30,10 @@ HOLD_CELL_LIMIT := 1200
 # Power is only judged when the dumps set the activity of nearly every pin
 ANNOTATED_LIMIT_PCT := 95
 
-# Power of a deselected macro. The selected figures are those of the limits.
+# Power of a deselected macro. The selected figures are those of the
+# grade's limits.
 DESELECTED_MACRO_MW := 0.1
-MACRO_LIMITS        := signoff/$(DESIGN).limits.toml
+MACRO_LIMITS        := signoff/$(GRADE_NAME).limits.toml
 
 #------------------------------------------------------------------------------
 # Design under check
@@ -40,7 +41,7 @@ MACRO_LIMITS        := signoff/$(DESIGN).limits.toml
 # The final views by default. CHECK_STAGE=place checks the placed design,
 # whose power then rests on wires estimated from placement and ideal clocks.
 CHECK_STAGE   ?= final
-CHECK_DIR     := $(BUILD)/checks/$(CHECK_STAGE)
+CHECK_DIR     := $(BUILD)/checks/$(CHECK_STAGE)_$(GRADE)
 CHECK_DEF     := $(BUILD)/$(CHECK_STAGE)/$(DESIGN).def
 CHECK_NETLIST := $(BUILD)/$(CHECK_STAGE)/$(DESIGN).v
 CHECK_SPEF    := $(if $(filter final,$(CHECK_STAGE)),$(BUILD)/final/$(DESIGN)_SS.spef)
@@ -72,7 +73,7 @@ check-clock-gating: $(CHECK_DEF)
 
 check-clock-tree: $(CHECK_DEF)
 	@mkdir -p $(CHECK_DIR)
-	@DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) CLOCK_MUX_PATTERN='$(CLOCK_MUX_PATTERN)' \
+	@DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) SDC=$(GRADE_SDC) CLOCK_MUX_PATTERN='$(CLOCK_MUX_PATTERN)' \
 	  $(call layout,scripts/check_clock_tree.tcl,$(CHECK_DIR)/clock_tree.log); \
 	  status=$$?; $(call results,$(CHECK_DIR)/clock_tree.log)
 
@@ -122,10 +123,10 @@ POWER_SUMMARY := $(POWER_DIR)/$(DESIGN)_power.rst
 POWER_REPORTS := $(ACTIVITY_TESTS:%=$(POWER_DIR)/$(DESIGN)_power_%.rpt) $(POWER_DIR)/$(DESIGN)_power_ratios.rpt \
   $(POWER_SUMMARY)
 
-$(POWER_REPORTS) &: $(ACTIVITY_DIR)/passed $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_SPEF) $(SDC) $(MACRO_LIMITS) $(MACRO_LIB_FILES) \
-    scripts/check_power.tcl scripts/tally.tcl scripts/power_table.py
+$(POWER_REPORTS) &: $(ACTIVITY_DIR)/passed $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_SPEF) $(GRADE_SDC) $(FUNC_SDC_COMMON) $(MACRO_LIMITS) \
+    $(MACRO_LIB_FILES) scripts/check_power.tcl scripts/tally.tcl scripts/power_table.py
 	@rm -rf $(POWER_DIR) && mkdir -p $(POWER_DIR)
-	@DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) NETLIST=$(CHECK_NETLIST) ACTIVITY_DIR=$(ACTIVITY_DIR) \
+	@DEF=$(CHECK_DEF) SPEF=$(CHECK_SPEF) NETLIST=$(CHECK_NETLIST) SDC=$(GRADE_SDC) ACTIVITY_DIR=$(ACTIVITY_DIR) \
 	  ACTIVITY_SCOPE=$(ACTIVITY_SCOPE) REPORT_DIR=$(POWER_DIR) MACRO_LIMITS=$(MACRO_LIMITS) \
 	  DESELECTED_MACRO_MW=$(DESELECTED_MACRO_MW) IDLE_LIMIT_PCT=$(IDLE_LIMIT_PCT) \
 	  QUARTER_LIMIT_PCT=$(QUARTER_LIMIT_PCT) ANNOTATED_LIMIT_PCT=$(ANNOTATED_LIMIT_PCT) \
@@ -140,13 +141,11 @@ check-power: $(POWER_REPORTS)
 	@status=0; $(call results,$(POWER_LOG))
 
 # The hand-off carries the routed design's power reports
-ifneq ($(filter handoff handoff-folder signoff,$(MAKECMDGOALS)),)
+ifneq ($(filter handoff handoff-folder signoff grade-reports,$(MAKECMDGOALS)),)
 ifneq ($(CHECK_STAGE),final)
 $(error the hand-off takes the power of the final layout, not of CHECK_STAGE=$(CHECK_STAGE))
 endif
 endif
-handoff-folder: $(POWER_REPORTS)
-HANDOFF_FILES += $(POWER_REPORTS)
 
 #------------------------------------------------------------------------------
 # Hold repair cells
@@ -160,12 +159,12 @@ HOLD_REPORT := $(CHECK_DIR)/hold_cells.rpt
 HOLD_SCENES := func_SS func_FF scan_SS scan_FF
 HOLD_SPEFS   = $(CHECK_SPEF) $(subst _SS.spef,_FF.spef,$(CHECK_SPEF))
 
-$(HOLD_REPORT): $(ACTIVITY_DIR)/passed $(CHECK_DEF) $(HOLD_SPEFS) $(SDC) $(SCAN_SDC) scripts/hold_cells.tcl \
+$(HOLD_REPORT): $(ACTIVITY_DIR)/passed $(CHECK_DEF) $(HOLD_SPEFS) $(GRADE_SDC) $(FUNC_SDC_COMMON) $(SCAN_SDC) scripts/hold_cells.tcl \
     scripts/hold_cells.py scripts/tally.tcl
 	@rm -rf $(HOLD_DIR) $@ && mkdir -p $(HOLD_DIR)
 	@$(foreach scene,$(HOLD_SCENES),\
 	  MODE=$(word 1,$(subst _, ,$(scene))) CORNER=$(word 2,$(subst _, ,$(scene))) DEF=$(CHECK_DEF) \
-	  MODE_SDC=$(if $(filter func_%,$(scene)),$(SDC),$(SCAN_SDC)) \
+	  MODE_SDC=$(if $(filter func_%,$(scene)),$(GRADE_SDC),$(SCAN_SDC)) \
 	  SPEF=$(if $(CHECK_SPEF),$(subst _SS.spef,_$(word 2,$(subst _, ,$(scene))).spef,$(CHECK_SPEF))) \
 	  DATA_FILE=$(HOLD_DIR)/$(scene).tsv ACTIVITY_DIR=$(ACTIVITY_DIR) ACTIVITY_SCOPE=$(ACTIVITY_SCOPE) \
 	  $(call timing_session,scripts/hold_cells.tcl,$(HOLD_DIR)/$(scene).log);) true
@@ -250,7 +249,7 @@ endif
 clock-paths: $(CLOCK_PATHS_DB) $(CLOCK_PATHS_SPEF)
 	@mkdir -p $(CLOCK_PATHS_DIR)
 	@OUT_DIR=$(CLOCK_PATHS_DIR) DB=$(CLOCK_PATHS_DB) SPEF=$(CLOCK_PATHS_SPEF) PARASITICS=placement \
-	  MODE_SDC=$(SDC) CORNER=SS CLOCK=$(CLOCK_PATHS_CLOCK) \
+	  MODE_SDC=$(GRADE_SDC) CORNER=SS CLOCK=$(CLOCK_PATHS_CLOCK) \
 	  $(call timing_session,scripts/clock_paths.tcl,$(CLOCK_PATHS_DIR)/clock_paths.log) \
 	  || { tail -n 20 $(CLOCK_PATHS_DIR)/clock_paths.log; exit 1; }
 	@head -n 16 $(CLOCK_PATHS_DIR)/clock_paths_$(CLOCK_PATHS_CLOCK).rpt
@@ -273,7 +272,7 @@ POWER_UNIT_LOG       = $(POWER_UNIT_DIR)/power_by_unit_$(POWER_UNIT_WORKLOAD).lo
 
 power-by-unit:
 	@mkdir -p $(POWER_UNIT_DIR)
-	@DEF=$(POWER_UNIT_DEF) SPEF=$(POWER_UNIT_SPEF) SDC=$(SDC) ACTIVITY_DIR=$(POWER_UNIT_ACTIVITY) \
+	@DEF=$(POWER_UNIT_DEF) SPEF=$(POWER_UNIT_SPEF) SDC=$(GRADE_SDC) ACTIVITY_DIR=$(POWER_UNIT_ACTIVITY) \
 	  ACTIVITY_SCOPE=$(ACTIVITY_SCOPE) WORKLOAD=$(POWER_UNIT_WORKLOAD) OUT_DIR=$(POWER_UNIT_DIR) \
 	  ANNOTATED_LIMIT_PCT=$(ANNOTATED_LIMIT_PCT) \
 	  $(call timing_session,scripts/power_by_unit.tcl,$(POWER_UNIT_LOG)) \

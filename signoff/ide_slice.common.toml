@@ -1,26 +1,12 @@
 #==============================================================================
-# ide_slice.common.toml  Sign-off settings shared by 1.1 and its ECO
+# ide_slice.common.toml  Sign-off settings shared by both speed grades
 #==============================================================================
 
-#------------------------------------------------------------------------------
-# Modes
-#------------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/ide_slice_func.sdc"]
-
-[[mode]]
-name = "scan"
-sdc  = ["constraints/ide_slice_scan.sdc"]
-
-#------------------------------------------------------------------------------
-# Power: the workload's window, at SS; the feed points are in the included file
-#------------------------------------------------------------------------------
-[power]
-mode     = "func"
-workload = "test=workload"
-from_ns  = "power_from_ns"
-to_ns    = "power_to_ns"
+# Both grades judge one layout
+[files]
+synth = "build/ide_slice/synth/ide_slice.v"
+def   = "build/ide_slice/final/ide_slice.def"
+gds   = "build/ide_slice/final/ide_slice.gds"
 
 #------------------------------------------------------------------------------
 # Scan, added after synthesis
@@ -75,3 +61,20 @@ reason = "interrupt level and core-ready level, both static for many cycles of t
 scheme = "qualified"
 from   = ["u_apb_regs.u_handshake.request_hold", "u_apb_regs.u_handshake.response_hold"]
 reason = "request and response payloads are held stable and loaded only under the other side's synchronized request or acknowledge"
+
+#------------------------------------------------------------------------------
+# Macros and their simulation models
+#------------------------------------------------------------------------------
+# The models report a select in a reset window case through a package that
+# each list names first
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/ide_macro_watch_pkg.sv", "tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/ide_macro_watch_pkg.sv", "tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/ide_macro_watch_pkg.sv", "tb/models/fakeregfile_128x64.sv"]
