@@ -24,7 +24,9 @@ power, test and floorplan, with the sizes and margins that they rest on.
 ==========
 
 The table lists the targets. Every timing and power target is taken at SS,
-0.63 V and 100 C with 5% OCV, and hold also at FF.
+0.63 V and 100 C with 5% OCV, and hold also at FF. Since release 1.4 one
+layout also serves a faster speed grade with the core clock at 1.2 GHz, whose
+own limits are given in section 2.1.
 
 ========================== ====================================================
 Target                     Value
@@ -43,6 +45,56 @@ Clock gating               at least 95% of flops behind a clock gate
 SRAM enables               none in idle, only the addressed banks at partial load
 Throughput                 one ingress beat accepted in every cycle offered
 ========================== ====================================================
+
+2.1 Speed grade of 1.2 GHz
+--------------------------
+
+The 1.2 GHz grade runs the same function, outline and pins with the core
+clock at 833 ps. The neighbours run on the same clock, so each core-clock
+port keeps the share of the period that it has at 943 ps. Every other
+target is the specification's, and macro power scales with the access rate.
+The table gives the limits that differ.
+
+====================== ======================= ============================
+Limit                   Specification           1.2 GHz grade
+====================== ======================= ============================
+Core clock ``clk``      943 ps                  833 ps
+PCIe and AES ports      380 ps (40.3%)          336 ps
+Fabric port             510 ps (54.1%)          451 ps
+Scan ports, ``func``    380 ps                  336 ps
+Crossing and reset      943 ps                  833 ps
+bounds
+256x128 and 64x256      4 mW                    4.53 mW
+macro power
+128x64 macro power      2 mW                    2.27 mW
+====================== ======================= ============================
+
+The time left inside the block follows from these budgets and the 28 ps of
+setup uncertainty. The table derives it for each kind of path at both grades,
+from the registers' mean clock arrival.
+
+============================== ============= ============== ===============
+Path                            943 ps        833 ps         Binding part
+============================== ============= ============== ===============
+PCIe or AES input to register   535 ps        469 ps         wire from the
+                                                             west or north
+                                                             edge
+Fabric input to register        405 ps        354 ps         wire from the
+                                                             east edge
+Register to PCIe or AES output  535 ps        469 ps         clock-to-output
+                                                             and port buffer
+Register to fabric output       405 ps        354 ps         reset mask
+                                                             from the
+                                                             synchronizer
+Register to register            915 ps        805 ps         window compare,
+                                                             GHASH array
+Window compare after the        675 ps        565 ps         19 or 20 gates
+macro access (239.8 ps)                                      of compare
+============================== ============= ============== ===============
+
+Clock skew and the flops' setup times come off each register figure. The
+window compare is the tightest register path at 833 ps (run record of
+r15).
 
 3. Units and pipeline
 =====================
@@ -364,6 +416,9 @@ func    clk     clk     0.943 ns ``test_mode`` = 0, ``scan_en`` = 0
 func    pclk    pclk    10 ns    asynchronous to ``clk``
 scan    clk     clk     10 ns    ``test_mode`` = 1, ``scan_en`` = 1
 ======= ======= ======= ======== =====================================
+
+At the 1.2 GHz grade the ``func`` mode clocks ``clk`` at 0.833 ns, and the
+other rows stand.
 
 6.3 Crossings
 -------------

@@ -55,8 +55,12 @@ proc read_modes {{wires none}} {
   load_wires $wires {SS FF}
   read_constraints [require_env SDC] func
   set_mode scan
-  define_scene scan_SS -mode scan -liberty [require_env LIB_FILES]
-  define_scene scan_FF -mode scan -liberty [require_env LIB_FILES_FAST]
+
+  # A second reading keeps the scenes of the first
+  if {"scan_SS" ni [lmap scene [sta::scenes] {$scene name}]} {
+    define_scene scan_SS -mode scan -liberty [require_env LIB_FILES]
+    define_scene scan_FF -mode scan -liberty [require_env LIB_FILES_FAST]
+  }
   load_wires $wires {scan_SS scan_FF}
   read_constraints [require_env SCAN_SDC] scan
   set_mode func
@@ -210,6 +214,41 @@ proc sdc_text {sdc} {
   }
   close $channel
   return [join $lines \n]
+}
+
+#------------------------------------------------------------------------------
+# Clock gate enables
+#------------------------------------------------------------------------------
+# A gate near the root sees its clock long before the registers that launch
+# its enable. The repairs size the gates, but were not seen to give them SLVT
+# cells, so a gate whose enable misses the margin on a trial tree takes the
+# SLVT cell of its size, whose setup time at SS is about 23 ps shorter than
+# the RVT cell's. Pins and outline are the same.
+proc late_gate_enables {margin} {
+  set late {}
+  foreach gate [get_cells -quiet -filter "ref_name =~ ICG*"] {
+    if {![string match *_ASAP7_75t_SL [get_property $gate ref_name]]
+        && [get_property [get_pins [get_full_name $gate]/ENA] slack_max] < $margin} {
+      lappend late [get_full_name $gate]
+    }
+  }
+  return $late
+}
+
+proc speed_up_gates {gates} {
+  foreach gate $gates {
+    if {$gate eq ""} {
+      continue
+    }
+    set master [get_property [get_cells $gate] ref_name]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base]} {
+      error "clock gate $gate is $master, which has no SLVT twin"
+    }
+    replace_cell $gate ${base}SL
+    puts [format "clock gate %s from %s to %sSL, enable slack %.1f ps" $gate $master $base \
+      [get_property [get_pins $gate/ENA] slack_max]]
+  }
+  puts "clock gates to SLVT for their enables: [llength $gates]"
 }
 
 #------------------------------------------------------------------------------

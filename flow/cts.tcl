@@ -100,6 +100,17 @@ set_cts_config -leaf_gates [get_cells $macro_gates]
 #------------------------------------------------------------------------------
 # Trees
 #------------------------------------------------------------------------------
+# A trial tree, in a session of its own, finds the clock gates whose enables
+# come too late against the tree. They take their SLVT cells before the real
+# tree is built, which then balances their faster clock-to-output delay too.
+set trial [expr {[info exists ::env(CTS_TRIAL)] && $::env(CTS_TRIAL) eq "1"}]
+set late_gate_file [file join $report_dir late_clock_gates.txt]
+if {!$trial} {
+  set channel [open $late_gate_file]
+  speed_up_gates [split [string trim [read $channel]] \n]
+  close $channel
+}
+
 clock_tree_synthesis \
   -buf_list             $clock_buffers \
   -root_buf             $clock_root_buffer \
@@ -116,6 +127,16 @@ clock_tree_synthesis \
 set ::clock_tree_built 1
 read_modes placement
 
+if {$trial} {
+  estimate_parasitics -placement
+  set late_gates [late_gate_enables $setup_margin]
+  set channel [open $late_gate_file w]
+  puts $channel [join $late_gates \n]
+  close $channel
+  puts "clock gates with late enables on the trial tree: [llength $late_gates]"
+  exit
+}
+
 #------------------------------------------------------------------------------
 # Timing repair
 #------------------------------------------------------------------------------
@@ -128,6 +149,7 @@ estimate_parasitics -placement
 report_tns_summary cts_before_repair
 
 repair_timing -setup -setup_margin $setup_margin
+
 repair_design
 detailed_placement
 

@@ -35,6 +35,48 @@ replace_cell [$root_buffer getName] $clock_root_twin
 puts "ECO: clock root [$root_buffer getName] from $root_master to $clock_root_twin"
 
 #------------------------------------------------------------------------------
+# Macro gates
+#------------------------------------------------------------------------------
+# The gates whose output reaches only macro clock pins
+set macro_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    expr {[$iterm isInputSignal] ? [[[$iterm getInst] getMaster] isBlock] : 1}
+  }]
+  if {0 ni $loads} {
+    lappend macro_gates $inst
+  }
+}
+if {[llength $macro_gates] == 0} {
+  error "no gates that clock only macros"
+}
+
+#------------------------------------------------------------------------------
+# Paths that miss setup
+#------------------------------------------------------------------------------
+# The repair on routed wires gains little on the last few paths. The cells of
+# each path below the margin take their SLVT twins, which keep footprint and
+# pins, so no wire moves.
+set path_swaps 0
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+  foreach point [get_property $path points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$cell eq "" || ![regexp {^(.*_ASAP7_75t_)(R|L)$} [get_property $cell ref_name] -> base]
+        || [[[ord::get_db_block] findInst [get_full_name $cell]] isDoNotTouch]} {
+      continue
+    }
+    if {[get_lib_cells -quiet */${base}SL] ne ""} {
+      replace_cell [get_full_name $cell] ${base}SL
+      incr path_swaps
+    }
+  }
+}
+puts "ECO: $path_swaps cells to SLVT on paths under the setup margin"
+
+#------------------------------------------------------------------------------
 # Violations
 #------------------------------------------------------------------------------
 proc limit_violations {} {
@@ -42,12 +84,14 @@ proc limit_violations {} {
   return [regexp -all {\(VIOLATED\)} $text]
 }
 
-# Markers that detailed routing left also call for another route
+# Markers that detailed routing left also call for another route, and so do
+# the macro gates, which change size
 set setup_slack [expr {1e12 * [sta::worst_slack_cmd max]}]
 set hold_slack  [expr {1e12 * [sta::worst_slack_cmd min]}]
 set limits      [limit_violations]
 set markers     [route_violations [file join [require_env IN_DIR] reports detail_route_drc.rpt]]
-set needed [expr {$setup_slack < 0 || $hold_slack < $eco_hold_margin || $limits > 0 || $markers > 0}]
+set needed [expr {$setup_slack < 0 || $hold_slack < $eco_hold_margin || $limits > 0 || $markers > 0
+  || [llength $macro_gate_groups] > 0}]
 puts [format "ECO: setup %.1f ps, hold %.1f ps, %d limit violations, %d router markers" \
   $setup_slack $hold_slack $limits $markers]
 
@@ -91,18 +135,172 @@ proc net_signatures {} {
   return $signatures
 }
 
+#------------------------------------------------------------------------------
+# Register skew
+#------------------------------------------------------------------------------
+# The latest and the earliest registers set the skew. Each buffer or gate
+# that drives a register later than the aim past the earliest one takes a
+# faster cell: its SLVT twin, or else the next size up, which is legalized
+# with the repairs' cells. Each gate that drives a register earlier than the
+# aim before the latest one takes a slower threshold, where its enable keeps
+# the setup margin, and the slower cells go back if the worst setup slack
+# falls below the margin. The repairs resize clock cells too, so the changed
+# cells are kept from them. A few rounds, since each change also moves the
+# midpoints that the aim counts from.
+proc faster_clock_cell {master} {
+  if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base]} {
+    return ${base}SL
+  }
+  set sizes [dict get $::skew_trim_sizes [lindex [split $master x] 0]]
+  set size [lsearch -exact $sizes [string map {_ASAP7_75t_SL ""} $master]]
+  if {$size < 0 || $size == [llength $sizes] - 1} {
+    return ""
+  }
+  return [lindex $sizes $size+1]_ASAP7_75t_SL
+}
+
+proc slower_clock_cell {master} {
+  if {[regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> base vt]} {
+    return $base[dict get {SL L L R} $vt]
+  }
+  return ""
+}
+
+# The buffer or gate that drives a clock pin, and above it the chain of
+# cells that drive only the cell below them
+proc clock_drivers {pin} {
+  set cells {}
+  while {1} {
+    set net [get_nets -of_objects $pin]
+    if {[llength $cells] > 0 && [llength [get_pins -of_objects $net -filter "direction == input"]] > 1} {
+      break
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    if {![regexp {^(BUF|ICG)} $master] || ([$inst isDoNotTouch] && [get_full_name $cell] ni $::skew_trimmed)} {
+      break
+    }
+    lappend cells [get_full_name $cell]
+    set pin [get_pins [get_full_name $cell]/[expr {[string match ICG* $master] ? "CLK" : "A"}]]
+  }
+  return $cells
+}
+
+proc swap_clock_cell {cell master} {
+  set inst [[ord::get_db_block] findInst $cell]
+  $inst setDoNotTouch 0
+  replace_cell $cell $master
+  $inst setDoNotTouch [expr {$cell in $::skew_trimmed}]
+}
+
+proc change_clock_cell {cell master} {
+  if {$cell ni $::skew_trimmed} {
+    lappend ::skew_trimmed $cell
+  }
+  swap_clock_cell $cell $master
+}
+
+set skew_trimmed {}
+proc trim_register_skew {} {
+  for {set round 0} {$round < $::skew_trim_rounds} {incr round} {
+    set midpoints [dict get [::clock_arrival::sinks $::core_clock] SS]
+    set earliest [tcl::mathfunc::min {*}[dict values $midpoints]]
+    set latest   [tcl::mathfunc::max {*}[dict values $midpoints]]
+    set faster {}
+    set slower {}
+    dict for {pin midpoint} $midpoints {
+      set cells [clock_drivers $pin]
+      if {$midpoint > $earliest + $::skew_trim_aim} {
+        foreach cell $cells {
+          set master [get_property [get_cells $cell] ref_name]
+          if {[faster_clock_cell $master] ne ""} {
+            dict set faster $cell [faster_clock_cell $master]
+          }
+        }
+      } elseif {$midpoint < $latest - $::skew_trim_aim && [llength $cells] > 0} {
+        set cell [lindex $cells 0]
+        set master [get_property [get_cells $cell] ref_name]
+        if {[string match ICG* $master] && [slower_clock_cell $master] ne ""} {
+          dict set slower $cell [list $master [slower_clock_cell $master]]
+        }
+      }
+    }
+    set order [lsort -real -stride 2 -index 1 $midpoints]
+    puts [format "ECO: register skew %.1f ps, from %s to %s, %d clock cells faster, %d gates slower" \
+      [expr {$latest - $earliest}] [get_full_name [lindex $order 0]] [get_full_name [lindex $order end-1]] \
+      [dict size $faster] [dict size $slower]]
+    if {[dict size $faster] + [dict size $slower] == 0} {
+      break
+    }
+    dict for {cell master} $faster {
+      change_clock_cell $cell $master
+    }
+    set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
+    set kept {}
+    dict for {cell masters} $slower {
+      swap_clock_cell $cell [lindex $masters 1]
+      if {[get_property [get_pins $cell/ENA] slack_max] < $::eco_setup_margin} {
+        swap_clock_cell $cell [lindex $masters 0]
+      } else {
+        dict set kept $cell $masters
+      }
+    }
+    if {[sta::worst_slack_cmd max] * 1e12 < min($worst, $::eco_setup_margin)} {
+      dict for {cell masters} $kept {
+        swap_clock_cell $cell [lindex $masters 0]
+      }
+      puts "ECO: slower gates taken back for setup"
+      set kept {}
+    }
+    dict for {cell masters} $kept {
+      change_clock_cell $cell [lindex $masters 1]
+    }
+  }
+}
+
 set touched 0
 set cells_added 0
+set strong_gates {}
 if {$needed} {
   guard_macro_pins
   remove_fillers
   set before [net_signatures]
+
+  # A macro clock pin loads its gate with 25 fF, the tracker's two with
+  # 50 fF, and the clock pins of the key tables lie 38 um from the nearest
+  # row, across the macro. The largest plain gate leaves them at 64 to 87 ps
+  # of slew at SS, so the gates of the groups in the settings take the
+  # strongest gate, kept from the repairs. It is wider, so it is legalized
+  # and its nets are routed again below.
+  foreach gate $macro_gates {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      foreach group $macro_gate_groups {
+        if {[string match [dict get $macro_patterns $group] [[$iterm getInst] getName]] && $gate ni $strong_gates} {
+          lappend strong_gates $gate
+        }
+      }
+    }
+  }
+  if {[llength $strong_gates] == 0} {
+    error "no macro gates in the groups $macro_gate_groups"
+  }
+  foreach gate $strong_gates {
+    replace_cell [$gate getName] $macro_gate_cell
+    $gate setDoNotTouch 1
+  }
+  puts "ECO: [llength $strong_gates] macro gates set to $macro_gate_cell"
 
   set cells_before [llength [$block getInsts]]
 
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
+  trim_register_skew
 
   # The repair pads every end that meets a hold margin of zero or more by a
   # few ps, which took about 2,000 cells on this design. The margin is added
@@ -155,6 +353,7 @@ if {$needed} {
 } else {
   set violations "not rerouted"
 }
-write_report eco_changes.txt [format "Clock root           %s to %s\nRepair needed        %s\nCells added          %d\nNets rerouted        %d\nRouter violations    %s" \
-  [$root_buffer getName] $clock_root_twin [expr {$needed ? "yes" : "no"}] $cells_added $touched $violations]
+write_report eco_changes.txt [format "Clock root           %s to %s\nPath cells to SLVT   %d\nMacro gates          %d to %s\nClock cells for skew %d\nRepair needed        %s\nCells added          %d\nNets rerouted        %d\nRouter violations    %s" \
+  [$root_buffer getName] $clock_root_twin $path_swaps [llength $strong_gates] $macro_gate_cell [llength $skew_trimmed] \
+  [expr {$needed ? "yes" : "no"}] $cells_added $touched $violations]
 report_stage eco

@@ -34,9 +34,12 @@ $(CTS_DIR)/inputs.sha256: FORCE | $(PLACE_DB)
 	@$(STAMP) $@ $(PLACE_DB) flow/cts.tcl $(LAYOUT_SETTINGS) $(SDC) $(FUNC_SDC_COMMON) $(SCAN_SDC) $(KIT_VIEWS) \
 	  -- "$(LAYOUT_VERSION)"
 
+# A trial tree first picks the clock gates that the real tree gets in SLVT
 $(CTS_DB): $(CTS_DIR)/inputs.sha256
-	rm -f $(CTS_DIR)/*.odb $(CTS_DIR)/*.def
-	export OUT_DIR=$(CTS_DIR) IN_DIR=$(PLACE_DIR); $(call run_steps,cts,$(CTS_DIR))
+	rm -f $(CTS_DIR)/*.odb $(CTS_DIR)/*.def $(CTS_DIR)/reports/late_clock_gates.txt
+	export OUT_DIR=$(CTS_DIR) IN_DIR=$(PLACE_DIR); \
+	  CTS_TRIAL=1 $(call layout,flow/cts.tcl,$(CTS_DIR)/cts_trial.log) || { tail -n 30 $(CTS_DIR)/cts_trial.log; exit 1; }; \
+	  $(call run_steps,cts,$(CTS_DIR))
 	$(call check_results,cts,$@)
 
 #------------------------------------------------------------------------------

@@ -183,7 +183,8 @@ set macro_extra_power {
 # The platform's weakest cells stay barred, but the hold buffers (HB*) are
 # freed, because one of them replaces several plain buffers on a short path.
 # The clock gates of the DC kind load their clock pin with 5.7 fF against
-# 2.1, and gates upsized to them after the tree slow the clock edges.
+# 2.1, and gates upsized to them after the tree slow the clock edges. Only
+# the macro gates named under the ECO get one.
 set dont_use_patterns      {*x1p*_ASAP7* *xp*_ASAP7* ICG*DC_ASAP7*}
 set dont_use_exceptions    {HB*}
 
@@ -252,3 +253,20 @@ set filler_cells           {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 # Slacks aimed for on extracted wires, where little changes any more
 set eco_setup_margin       3
 set eco_hold_margin        3
+
+# Gate of the macro clocks of these groups, set on the routed design. The
+# four window bank gates share one leaf net of the tree, which the larger
+# clock pins would slow, and the banks' output paths set the block's setup.
+# The hold banks meet the slew aim with the plain gate.
+set macro_gate_cell        ICGx8DC_ASAP7_75t_SL
+set macro_gate_groups      {keys tracker}
+
+# Register skew aimed for at SS by the clock cell changes, under the clock
+# plan's 51.6 ps, the rounds of changes, and the sizes that a clock cell
+# steps up through
+set skew_trim_aim          48.0
+set skew_trim_rounds       3
+set skew_trim_sizes {
+  BUF  {BUFx4 BUFx6f BUFx8 BUFx12}
+  ICG  {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+}
