@@ -152,9 +152,6 @@ $(TIMING_REPORTS) &: $(TIMING_DIR)/inputs.sha256
 # timing reports with its constraints, and the power reports of its workloads.
 HANDOFF_FILES := $(FINAL_GDS) $(FINAL_VIEWS)
 
-.PHONY: grade-reports
-grade-reports: $(TIMING_REPORTS) $(POWER_REPORTS)
-
 handoff-folder: $(HANDOFF_FILES)
 	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory grade-reports GRADE=$(grade) THREADS=$(THREADS) &&) true
 	rm -rf $(HANDOFF_DIR)

@@ -140,7 +140,11 @@ $(POWER_REPORTS) &: $(ACTIVITY_DIR)/passed $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK
 check-power: $(POWER_REPORTS)
 	@status=0; $(call results,$(POWER_LOG))
 
-# The hand-off carries the routed design's power reports
+# The hand-off carries each grade's routed timing and power reports
+.PHONY: grade-reports
+grade-reports: $(TIMING_REPORTS) $(POWER_REPORTS)
+
+# Only the final layout has routed power
 ifneq ($(filter handoff handoff-folder signoff grade-reports,$(MAKECMDGOALS)),)
 ifneq ($(CHECK_STAGE),final)
 $(error the hand-off takes the power of the final layout, not of CHECK_STAGE=$(CHECK_STAGE))
