@@ -689,14 +689,14 @@ the faults found (J rows) and the cases found sound (N rows).
        up to 59.2 and 44.2 ps. Release 1.2 read 43.5 ps at SS at the tracker,
        behind two BUFx6f.
      - major
-     - None in release 1.3. The pins lie within the macros' limit of
-       227 ps and their table range, whose clock-to-output and check values
-       do not change with slew, and the sign-off's limit of 60 ps at TT
-       counts the 24,374 register clock pins. A buffer behind the tracker's
-       gate would meet the aim but clocks the tracker about 25 ps later,
-       against 7.0 ps of hold into it at FF. Listed as open.
-     - timing queries of the review on r13 (not kept); open item of
-       release 1.3
+     - None in release 1.3, where it was listed as open. In release 1.4
+       the ECO stage gives the key table and tracker gates the ICGx8DC
+       SLVT cell on the routed design and keeps it from the repairs. The
+       r17 layout reads 58.0 and 58.1 ps at the tracker, 48.4 and 51.6 ps
+       at the key tables and at most 58.2 ps at the window banks at SS.
+       TT was not read.
+     - timing queries of the review on r13 (not kept); timing session on
+       the r17 layout (run record of r17)
    * - J2
      - One leaf net (a BUFx6f) drives the four window bank gates, which lie
        85 um apart, so the clock pins of banks 0 and 1 read 89.7 ps at SS

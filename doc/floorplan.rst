@@ -401,9 +401,21 @@ buffers, 2,355 of them driving registers, and paths of 5 to 10 cells from the
 root buffer (the tree step's own report in the r13 log). The tree is built
 with an LVT root buffer, and the ECO stage swaps it for its SLVT twin on the
 routed design. Every register's clock passes it, so the swap takes the same
-delay off each latency and leaves skew alone (run record of r14). The macro
-clock pins are driven by the gates and lie outside the slew aim (design
-review, finding J1).
+delay off each latency and leaves skew alone (run record of r14).
+
+Since release 1.4 the stage builds a trial tree first, in a session of its
+own, and lists the clock gates whose enables miss the setup margin against
+it. Gates near the root see their clock long before the registers that
+launch their enables, and an SLVT gate needs about 23 ps less setup at SS
+than an RVT one. The listed gates (163 in r17) take their SLVT cells before
+the real tree is built, so the tree balances their faster delay. The ECO
+stage then gives the gates of the key tables and the tracker the ICGx8DC
+SLVT cell, so that their macros' clock pins meet the slew aim (finding J1),
+and trims the register skew on the routed design. Each buffer or gate that
+makes one of the latest registers late takes a faster cell, and each gate
+that makes one of the earliest early takes a slower threshold where its
+enable keeps the margin. In r17 this took the skew from 52.7 to 47.6 ps at
+SS (run record of r16, trial T25).
 
 ================== ======================================
 Setting            Value
@@ -414,7 +426,10 @@ Slew aim           60 ps at SS
 Skew bound         30 ps
 Sinks per leaf     24 at most
 Wire estimate      M5 resistance and capacitance
-Macro gates        leaves of the tree
+Macro gates        leaves of the tree; key table and tracker
+                   gates ICGx8DC SLVT after the ECO stage
+Late enables       SLVT gates picked on a trial tree
+Skew trim          aim 48 ps at SS, three rounds
 ================== ======================================
 
 9.2 Insertion delay
@@ -427,7 +442,8 @@ buffers and the wires between cells. The port entry runs from the pin to the
 root buffer and contains the driving cell of the constraints (BUFx4), which
 stands for the driver at the top level. The figures are late arrivals of the
 rising edge with the 5% late derate, from the routed timing reports of the
-r14 layout in the ``func`` mode (``make timing-reports``).
+r17 layout in the ``func`` mode (``make timing-reports``), which are the
+same at both grades.
 
 The table gives the breakdown at SS. The mean is over the 24,257 ``clk``
 registers, each macro row is the latest macro of its group, and the last
@@ -436,14 +452,14 @@ column counts the buffers and gates on the path.
 =================== ======= ====== ===== ====== ====== ======= ====== =====
 Sink (SS)           Total   Port   Mux   Root   Lower  Buffers Wire   Cells
 =================== ======= ====== ===== ====== ====== ======= ====== =====
-Mean of registers   377.8   37.3   0.0   38.2   41.5   223.1   37.8   5 + 2
-Latest register     399.4   37.3   0.0   42.5   20.7   228.8   70.1   6 + 2
-Median register     377.9   37.3   0.0   0.0    29.5   269.4   41.7   5 + 1
-Window bank 1       365.1   37.3   0.0   48.2   48.6   165.5   65.5   4 + 2
-Hold bank 3         345.8   37.3   0.0   41.9   43.0   188.9   34.7   5 + 2
-Key set 1           357.2   37.3   0.0   48.2   46.5   166.0   59.2   4 + 2
-Tracker (``rclk``)  358.2   37.3   0.0   0.0    63.1   208.6   49.1   4 + 1
-``pclk`` registers  215.4   3.1    31.3  0.0    0.0    153.7   27.3   4 + 0
+Mean of registers   380.8   40.1   0.0   22.0   41.1   242.8   34.9   6 + 2
+Latest register     396.7   40.1   0.0   15.9   38.4   265.9   36.4   7 + 2
+Median register     381.3   40.1   0.0   41.7   19.1   254.9   25.5   7 + 2
+Window bank 1       366.8   40.1   0.0   15.9   45.2   215.3   50.3   6 + 2
+Hold bank 3         361.1   40.1   0.0   28.4   41.6   208.4   42.6   6 + 2
+Key set 1           369.5   40.1   0.0   15.9   26.4   238.8   48.3   6 + 2
+Tracker (``rclk``)  344.1   40.1   0.0   0.0    39.2   216.9   47.8   5 + 1
+``pclk`` registers  197.8   3.1    48.1  0.0    0.0    122.0   24.6   3 + 0
 =================== ======= ====== ===== ====== ====== ======= ====== =====
 
 The table gives the same at FF.
@@ -451,23 +467,24 @@ The table gives the same at FF.
 =================== ======= ====== ===== ====== ====== ======= ====== =====
 Sink (FF)           Total   Port   Mux   Root   Lower  Buffers Wire   Cells
 =================== ======= ====== ===== ====== ====== ======= ====== =====
-Mean of registers   217.8   20.1   0.0   20.6   22.1   117.4   37.7   5 + 2
-Latest register     248.1   20.1   0.0   23.4   12.5   122.6   69.5   6 + 2
-Median register     217.1   20.1   0.0   0.0    30.5   124.7   41.8   5 + 2
-Window bank 1       219.0   20.1   0.0   23.6   25.0   85.9    64.5   4 + 2
-Hold bank 3         199.1   20.1   0.0   22.6   22.2   100.3   33.8   5 + 2
-Key set 1           210.5   20.1   0.0   23.6   22.2   87.1    57.4   4 + 2
-Tracker (``rclk``)  203.6   20.1   0.0   0.0    31.5   103.6   48.4   4 + 1
-``pclk`` registers  130.3   1.7    17.8  0.0    0.0    84.6    26.3   4 + 0
+Mean of registers   220.9   22.0   0.0   12.4   22.0   129.6   34.9   6 + 2
+Latest register     236.1   22.0   0.0   11.7   19.2   121.3   61.9   6 + 2
+Median register     220.7   22.0   0.0   0.0    32.8   129.4   36.5   6 + 2
+Window bank 1       214.1   22.0   0.0   9.5    21.4   112.1   49.1   6 + 2
+Hold bank 3         214.3   22.0   0.0   16.1   21.5   113.1   41.7   6 + 2
+Key set 1           220.4   22.0   0.0   9.5    12.4   128.5   48.0   6 + 2
+Tracker (``rclk``)  198.3   22.0   0.0   0.0    17.8   112.0   46.5   5 + 1
+``pclk`` registers  115.1   1.7    25.3  0.0    0.0    64.2    23.9   3 + 0
 =================== ======= ====== ===== ====== ====== ======= ====== =====
 
-Buffers carry 59% of the mean at SS, the gates 21%, the port entry 10% and
-the wires 10%. The SLVT root buffer takes 12.1 ps off the buffers at SS
-against r13 and 3.7 ps at FF. The macro rows include the macro gate, which now drives the
-macro pin directly, so a macro path has one buffer fewer than a register's.
-The r09 layout's breakdown, which the plan was first derived from, had
-405.0 ps at the mean at SS with 6 buffers and 2 gates (run record of r13,
-section 2).
+Buffers carry 63.8% of the mean at SS, the gates 16.6%, the port entry 10.5%
+and the wires 9.2%. The port entry, 40.1 ps against 37.3 ps in r14, holds the
+constraints' BUFx4 driver and the input's wire to the root buffer. The
+macro rows include the macro gate, which drives the macro pin directly. The
+tracker, behind its ICGx8DC SLVT gate, is the earliest sink at both
+corners. The r09 layout's breakdown, which the plan was first derived from,
+had 405.0 ps at the mean at SS with 6 buffers and 2 gates (run record of
+r13, section 2).
 
 9.3 Stages against the structure
 --------------------------------
@@ -528,9 +545,10 @@ Port budgets and the top-level tree use the register latency midway between
 early and late arrival, and skew here is the spread of those midpoints. The
 table gives both from the routed timing reports of the r09 layout, of the
 r10 layout, which is the same netlist and flow on the 3:2 die, of the r11
-and r12 layouts of releases 1.1 and 1.2, and of the r13 and r14 layouts of
-release 1.3. Release 1.3 bounds the ``clk`` latency at SS to 360 ps and its skew to
-51.6 ps (``make check-clock-budget``).
+and r12 layouts of releases 1.1 and 1.2, of the r13 and r14 layouts of
+release 1.3, and of the r17 layout of release 1.4, whose clock figures are
+the same at both grades. Releases 1.3 and 1.4 bound the ``clk`` latency at
+SS to 360 ps and its skew to 51.6 ps (``make check-clock-budget``).
 
 ======= ======== ======== ======== ======== ======== ======== ========
 Run     ``clk``  ``clk``  ``clk``  ``clk``  ``clk``  ``pclk`` ``pclk``
@@ -543,6 +561,7 @@ r11     423.3    245.1    51.6     40.5     472.9    229.6    18.0
 r12     423.4    245.1    51.6     40.5     473.0    229.6    18.0
 r13     363.6    206.9    49.3     49.2     411.8    201.2    13.9
 r14     351.8    203.3    49.1     49.2     399.4    201.2    13.9
+r17     355.1    206.4    47.6     35.1     396.7    184.9    8.8
 ======= ======== ======== ======== ======== ======== ======== ========
 
 The r13 tree has five buffers and two gates on the mean register path

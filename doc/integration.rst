@@ -6,9 +6,13 @@ IDE slice integration notes
 ========
 
 ``ide_slice`` is delivered as a hard block for the top level of the PCIe
-host port, which places four of them. ``make handoff`` builds the views and
-reports of the layout into ``build/ide_slice/handoff/`` with a SHA-256 list
-of its files. The table lists them.
+host port, which places four of them. One layout serves two speed grades:
+the specification's core clock of 1.06 GHz and a grade of 1.2 GHz. The top
+takes the same GDS, abstract, netlist, parasitics and timing models for
+either grade, with the constraints and reports of the grade that it runs.
+``make handoff`` builds the views and reports of the layout into
+``build/ide_slice/handoff/`` with a SHA-256 list of its files. The table
+lists them.
 
 ============================== ==================================================
 File                           Contents
@@ -19,10 +23,11 @@ File                           Contents
 ``ide_slice.def``              routed design
 ``ide_slice_SS.lib``, ``_FF``  timing models (section 4.3)
 ``ide_slice_SS.spef``, ``_FF`` extracted parasitics
-``ide_slice_func.sdc``,        constraints of each mode
-``_scan.sdc``
-``timing/``                    routed timing reports of each mode at SS and FF
-``ide_slice_power_*.rpt``      power of the three workloads and the ratios
+``timing_1060/``,              routed timing reports of each mode at SS and FF
+``timing_1200/``               at each grade, each with the constraints as the
+                               timer read them (``func_SS.sdc`` and the rest)
+``power_1060/``,               power of the three workloads and the ratios at
+``power_1200/``                each grade
 ============================== ==================================================
 
 Figures below come from run r14, the release run of release 1.3, unless
@@ -126,11 +131,23 @@ east sides and nearest the west end on the north and south sides.
 4.1 Budgets
 -----------
 
-The block is closed with 380 ps of the cycle outside it on the PCIe and AES
-ports, 510 ps on the fabric port and 4.5 ns on the APB port, counted from the
-mean clock arrival at the block's port registers. Port registers are placed
-near their pins. Inputs are assumed driven by a ``BUFx4_ASAP7_75t_R`` and
-outputs loaded with 4 fF, 10 fF on the fabric port.
+The block is closed with the share of the cycle outside it that the table
+gives, counted from the mean clock arrival at the block's port registers,
+and 4.5 ns on the APB port at both grades. The layout is built to the
+1.2 GHz budgets, which leave the block less time at every port than the
+specification's. Port registers are placed near their pins. Inputs are
+assumed driven by a ``BUFx4_ASAP7_75t_R`` and outputs loaded with 4 fF,
+10 fF on the fabric port.
+
+============================ ============ ============ ============
+Grade                         Period       PCIe, AES    Fabric
+============================ ============ ============ ============
+Specification (1.06 GHz)      943 ps       380 ps       510 ps
+1.2 GHz                       833 ps       336 ps       451 ps
+============================ ============ ============ ============
+
+The crossings between ``clk`` and ``pclk`` and the reset inputs are bounded
+to one core period of the grade.
 
 4.2 Clock latency and skew
 --------------------------

@@ -8,64 +8,65 @@ AES-CTR engine next door decrypt it, authenticates it with GHASH over
 GF(2^128), holds the plaintext until the MAC and ownership are confirmed,
 restores request order per stream, and writes verified data to the fabric
 over AXI4. It is built flat in ASAP7 at 1.06 GHz with eleven SRAM macros,
-from SystemVerilog RTL through a Tcl flow driven by make.
+from SystemVerilog RTL through a Tcl flow driven by make. Since release 1.4
+the same layout also serves a faster speed grade with the core clock at
+1.2 GHz.
 
-![Routed layout, run r14](doc/layout.png)
+![Routed layout, run r17](doc/layout.png)
 
-**State.** Main holds release 1.3, which builds the block again from the
-RTL of release 1.2, with the handshake ECO's patch merged into `rtl/` and
-the locked testbench in `tb/`, and recovers the clock latency, hold repair
-and setup margin that releases 1.1 and 1.2 gave away. Run r14 built it from
-commit `01f21a3` in a clean clone with an empty build folder. Its layout is
-r13's, made again exactly, with the clock root buffer swapped for its SLVT
-twin in the ECO stage. `make signoff` ended **SIGNOFF PASS** with 28
-checks, the goals of release 1.3 among them, and every own check passed,
-so the pending list is empty. The release bars run (`signoff run
---release`) on r14's layout ended **SIGNOFF PASS** with 29 checks. The
-figures below are r14's and come from commit `01f21a3`.
+**State.** Main holds release 1.4: one layout of the release 1.3 RTL, built
+at the 1.2 GHz grade's constraints (833 ps, port budgets scaled with the
+period) and signed off at both grades, with the abstract, pins and pin
+order of release 1.3. Run r17 built it from commit `f4b5726` in a clean
+clone with an empty build folder; `make signoff` runs both sign-off
+configurations one after the other and the own checks of each grade. The
+figures below come from r17, and the sign-off verdicts are in
+`runs/r17_release_1_4.rst`.
 
 ## Targets and results
 
-The table gives the targets against the results of r14, with the check that
-gave each figure.
+The table gives the targets against the results of r17 at each grade, with
+the check that gave each figure. Where a target is the same at both grades,
+one figure stands for both.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Core clock, setup at SS | 943 ps, release 1.3 at least +42 ps | +81.1 ps | sign-off goal |
-| Hold, every mode and corner | no negative slack | +3.5 ps at FF, +11.4 ps at SS | sign-off |
-| `clk` register latency at SS | release 1.3 at most 360 ps | 351.8 ps | own clock budget check |
-| `clk` register skew at SS | release 1.3 at most 51.6 ps | 49.1 ps | own clock budget check |
-| Hold repair cells | release 1.3 at most 1,200 | 788, of which 597 needed by a mode and corner | own hold cell check |
-| Cells | about 92,000 planned, ceiling 100,000 | 91,501 synthesized, 104,410 routed | synthesis and final report |
-| Cell area | release 1.3 at most 17,649 um2 (r12) | 17,592.8 um2 | sign-off goal |
-| Throughput | 100% | 100% (workload, posted_priority) | sign-off goals |
-| Power on the workload | at most 80 mW, release 1.3 at most 72.713 mW (r12) | 72.6 mW | sign-off goal |
-| Idle power | at most 12% of full load | 10.37% | own power check |
-| Quarter-load power | at most 40% of full load | 36.77% | own power check |
-| Macro Liberty power at quarter load | at most 6 mW | 3.188 mW | own power check |
-| Macro Liberty power in idle | views' leakage alone | 1.418 mW | own power check |
-| SRAM enables | none in idle, addressed banks only | none in idle, one key set and one hold bank an access at quarter load | own check |
-| Flops behind clock gates | at least 95% | 98.90% | own check |
-| Vt mix | SLVT at most 25% | 5.39% | own check |
-| Static IR drop | 2.4% at full load | 0.97% VDD, 1.04% VSS | sign-off |
-| DRC | none | 0 on 111 drawn windows of 551 | sign-off |
-| Mutants killed | 85% and 70%, release 1.3 no lower than r12 | 90% (27 of 30), 85% (17 of 20) | sign-off goals |
-| Coverage | 90% of lines and branches, release 1.3 no lower than r12 | 99.5% of lines, 96.7% of branches | sign-off goals |
-| Die, pins and pin order | 3:2, at most 52,971 um2, those of release 1.2 | 281.880 x 187.920 um, LEF and pin order equal to 1.2's | sign-off, pin order check |
+| Target | Specification | 1.06 GHz (r17) | 1.2 GHz (r17) | Source |
+|---|---|---|---|---|
+| Core clock, setup at SS | 943 ps, at least +42 ps; 833 ps, not negative | SIGNOFF_SETUP_1060 | SIGNOFF_SETUP_1200 | sign-off |
+| Hold, every mode and corner | no negative slack | SIGNOFF_HOLD_1060 | SIGNOFF_HOLD_1200 | sign-off |
+| `clk` register latency at SS | at most 360 ps | 355.1 ps | 355.1 ps | own clock budget check |
+| `clk` register skew at SS | at most 51.6 ps | 47.6 ps | 47.6 ps | own clock budget check |
+| Hold repair cells | at most 1,200 | 1,197, all needed by a mode and corner | the same | own hold cell check |
+| Cells | at most 100,000 synthesized | 92,314 synthesized, 106,242 routed | the same | sign-off goal, final report |
+| Cell area | at most 18,472 um2 | SIGNOFF_AREA | the same | sign-off goal |
+| Throughput | 100% | SIGNOFF_TPUT_1060 | SIGNOFF_TPUT_1200 | sign-off goal |
+| Power on the workload | at most 76.2 mW; at most 86.3 mW | SIGNOFF_POWER_1060 | SIGNOFF_POWER_1200 | sign-off goal |
+| Idle power | at most 12% of full load | OWN_IDLE_1060 | 11.06% | own power check |
+| Quarter-load power | at most 40% of full load | OWN_QUARTER_1060 | 37.24% | own power check |
+| Macro Liberty power in idle | views' leakage alone | 1.418 mW | 1.418 mW | own power check |
+| SRAM enables | none in idle, addressed banks only | OWN_SRAM_1060 | none in idle, addressed banks only at quarter load | own check |
+| Flops behind clock gates | at least 95% | 98.90% | the same | own check |
+| Vt mix | SLVT at most 25% | 9.00% | the same | own check |
+| Macro clock pin slew at SS | tree's aim of 60 ps | 46.6 to 58.2 ps | the same | timing session of r17 |
+| Static IR drop | 2.4% at full load | SIGNOFF_IR_1060 | SIGNOFF_IR_1200 | sign-off |
+| DRC | none | SIGNOFF_DRC | the same | sign-off |
+| Mutants killed | no lower than 1.3's (27 of 30, 17 of 20) | SIGNOFF_MUT_1060 | SIGNOFF_MUT_1200 | sign-off goals |
+| Coverage | no lower than 1.3's (99.5%, 96.65%) | SIGNOFF_COV_1060 | SIGNOFF_COV_1200 | sign-off goals |
+| Die, pins and pin order | those of release 1.3 | 281.880 x 187.920 um, LEF equal to 1.3's, pin order check passed | the same | pin order check, LEF compared |
 
 The sign-off checks, the power of each workload, the trials and the notes
-of each run are in `doc/release.rst` and the run records
-(`runs/r13_release_1_3.rst` and `runs/r14_release_1_3.rst` for release 1.3).
+of each run are in `doc/release.rst` and the run records (`runs/r15_r14_at_833ps.rst`,
+`runs/r16_grade_1200_trials.rst` and `runs/r17_release_1_4.rst` for release 1.4).
 
 ## Using it
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI set, which `.ci/run` calls: the sign-off command's design, bench, coverage and mutant checks, the flow through placement, the floorplan check, the equivalence proof and the early sign-off |
+| `make ci` | the CI set, which `.ci/run` calls: the sign-off command's lock, design, bench, coverage and mutant checks at 1.06 GHz, the flow through placement, the floorplan check, the equivalence proof and the early sign-off of both configurations |
 | `make synth`, `make floorplan`, `make place` | one flow stage each, into `build/ide_slice/` |
 | `make final gds` | clock tree, routing, the repair stage, the final views and the GDS |
-| `make handoff` | `build/ide_slice/handoff/` with the views, the routed timing reports of both modes at SS and FF, and the power reports of the three workloads |
-| `make signoff` | the hand-off, the whole sign-off command on `signoff/ide_slice.toml` and the project's own checks (`make checks`). It stops first while the committed bump feed points or pin order differ from the layout. |
+| `make handoff` | `build/ide_slice/handoff/` with the views, and for each grade the routed timing reports and constraints of both modes at SS and FF and the power reports of the three workloads |
+| `make signoff` | the hand-off, the whole sign-off command on `signoff/ide_slice_1200.toml` and then on `signoff/ide_slice.toml`, each followed by the project's own checks of its grade (`make checks GRADE=1200`, `GRADE=1060`). It stops first while the committed bump feed points or pin order differ from the layout. |
+| `make timing-reports GRADE=1060` | the routed timing reports of one grade; `GRADE` also picks the grade of `make checks` (default 1200) |
 | `make power-sources`, `make pin-order` | renew the bump feed points of the sign-off configuration and `doc/pin_order.rst` after an outline or pin change |
 | `make sim`, `make unit-ghash` | the testbench in the simulator, the GHASH unit bench |
 | `make model` | the Murphi models (outside CI) |
