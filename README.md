@@ -20,8 +20,10 @@ period) and signed off at both grades, with the abstract, pins and pin
 order of release 1.3. Run r17 built it from commit `f4b5726` in a clean
 clone with an empty build folder; `make signoff` runs both sign-off
 configurations one after the other and the own checks of each grade. The
-figures below come from r17, and the sign-off verdicts are in
-`runs/r17_release_1_4.rst`.
+figures below come from r17. Its sign-off runs had not ended when this
+table was written, so the figures are those of the routed timing reports
+and the own checks of r17, and the rows marked not yet read wait for the
+sign-off command.
 
 ## Targets and results
 
@@ -31,26 +33,26 @@ one figure stands for both.
 
 | Target | Specification | 1.06 GHz (r17) | 1.2 GHz (r17) | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS | 943 ps, at least +42 ps; 833 ps, not negative | SIGNOFF_SETUP_1060 | SIGNOFF_SETUP_1200 | sign-off |
-| Hold, every mode and corner | no negative slack | SIGNOFF_HOLD_1060 | SIGNOFF_HOLD_1200 | sign-off |
+| Core clock, setup at SS | 943 ps, at least +42 ps; 833 ps, not negative | +57.6 ps (routed report) | +3.7 ps (routed report) | sign-off |
+| Hold, every mode and corner | no negative slack | +4.8 ps at FF (routed report) | +4.8 ps at FF (routed report) | sign-off |
 | `clk` register latency at SS | at most 360 ps | 355.1 ps | 355.1 ps | own clock budget check |
 | `clk` register skew at SS | at most 51.6 ps | 47.6 ps | 47.6 ps | own clock budget check |
 | Hold repair cells | at most 1,200 | 1,197, all needed by a mode and corner | the same | own hold cell check |
 | Cells | at most 100,000 synthesized | 92,314 synthesized, 106,242 routed | the same | sign-off goal, final report |
-| Cell area | at most 18,472 um2 | SIGNOFF_AREA | the same | sign-off goal |
-| Throughput | 100% | SIGNOFF_TPUT_1060 | SIGNOFF_TPUT_1200 | sign-off goal |
-| Power on the workload | at most 76.2 mW; at most 86.3 mW | SIGNOFF_POWER_1060 | SIGNOFF_POWER_1200 | sign-off goal |
-| Idle power | at most 12% of full load | OWN_IDLE_1060 | 11.06% | own power check |
-| Quarter-load power | at most 40% of full load | OWN_QUARTER_1060 | 37.24% | own power check |
+| Cell area | at most 18,472 um2 | 17,717.6 um2 (final report) | the same | sign-off goal |
+| Throughput | 100% | not yet read | not yet read | sign-off goal |
+| Power on the workload | at most 76.2 mW; at most 86.3 mW | 73.9 mW (own power check) | 83.4 mW (own power check) | sign-off goal |
+| Idle power | at most 12% of full load | 11.78% | 11.06% | own power check |
+| Quarter-load power | at most 40% of full load | 37.86% | 37.24% | own power check |
 | Macro Liberty power in idle | views' leakage alone | 1.418 mW | 1.418 mW | own power check |
-| SRAM enables | none in idle, addressed banks only | OWN_SRAM_1060 | none in idle, addressed banks only at quarter load | own check |
+| SRAM enables | none in idle, addressed banks only | none in idle, addressed banks only at quarter load | none in idle, addressed banks only at quarter load | own check |
 | Flops behind clock gates | at least 95% | 98.90% | the same | own check |
 | Vt mix | SLVT at most 25% | 9.00% | the same | own check |
 | Macro clock pin slew at SS | tree's aim of 60 ps | 46.6 to 58.2 ps | the same | timing session of r17 |
-| Static IR drop | 2.4% at full load | SIGNOFF_IR_1060 | SIGNOFF_IR_1200 | sign-off |
-| DRC | none | SIGNOFF_DRC | the same | sign-off |
-| Mutants killed | no lower than 1.3's (27 of 30, 17 of 20) | SIGNOFF_MUT_1060 | SIGNOFF_MUT_1200 | sign-off goals |
-| Coverage | no lower than 1.3's (99.5%, 96.65%) | SIGNOFF_COV_1060 | SIGNOFF_COV_1200 | sign-off goals |
+| Static IR drop | 2.4% at full load | not yet read | not yet read | sign-off |
+| DRC | none | 0 router markers; sign-off deck not yet read | the same | sign-off |
+| Mutants killed | no lower than 1.3's (27 of 30, 17 of 20) | not yet read | not yet read | sign-off goals |
+| Coverage | no lower than 1.3's (99.5%, 96.65%) | not yet read | not yet read | sign-off goals |
 | Die, pins and pin order | those of release 1.3 | 281.880 x 187.920 um, LEF equal to 1.3's, pin order check passed | the same | pin order check, LEF compared |
 
 The sign-off checks, the power of each workload, the trials and the notes
@@ -94,10 +96,15 @@ which is the project's sign-off. Only SIGNOFF PASS is signed off.
 
 ## Open items
 
-- The eleven macro gates drive their macros' clock pins directly, and the
-  tracker's pins read 87.2 ps of slew at SS and 60.7 ps at TT (design
-  review, finding J1), within the macros' own limit but over the tree's
-  aim.
+- Setup at 833 ps is met by 3.7 ps at SS in the routed report, and the last
+  paths were closed by threshold swaps in the ECO stage. Hold at FF is met
+  by 4.8 ps, where a top that times the block flat may read a few ps less;
+  no such run was made.
+- The layout holds 1,197 hold repair cells against the bound of 1,200, and
+  the idle ratio at 1.06 GHz is 11.78% against 12%, so little room is left
+  on either.
+- The macro clock pins meet the tree's slew aim at SS (46.6 to 58.2 ps in
+  r17); TT was not read.
 - The reset window case cannot see the masks of `aes_tx_ready` and
   `fab_awready`, and sees those of the ingress and the response channel
   only in part (findings H7 and H8). The mask's asynchronous fall into unit
@@ -107,15 +114,10 @@ which is the project's sign-off. Only SIGNOFF PASS is signed off.
 - The netlist runs of the workload draw other traffic than the RTL run,
   because the simulator orders the bench's random draws by process (r13
   record, section 7).
-- Most of the 7,462 setup repair buffers come from timing-driven global
-  placement. Keeping its repairs virtual (trial T14) saved 2,049 cells but
-  cost 48 ps of setup and 40 ps of tree latency, and smaller groups were
-  not tried.
-- The flow's stages read the constraints before their parasitics, so their
-  repairs time the ports against a reference register chosen without
-  wires. Sign-off and the routed timing reports choose it from the routed
-  arrivals (r14 record, section 2).
-- Hold inside the block is met by 3.5 ps at FF. A top that times the block
-  flat may read it lower, and no such run was made.
+- Most of the 8,657 setup repair buffers come from timing-driven global
+  placement, and whether all are needed was not tested in groups (trials
+  T13 and T14 of release 1.3).
+- The flow's results move by tens of ps between small changes of the tree
+  stage (run record of r16), so a change there is judged on a routed run.
 
 `doc/release.rst` lists every open item of each release.
