@@ -30,13 +30,26 @@ File                           Contents
 ``power_1200/``                each grade
 ============================== ==================================================
 
-Figures below come from run r14, the release run of release 1.3, unless
-another run is named. Release 1.3 changes nothing at the boundary but the
-timing views: the pins, outline, modes and constraints are those of release
-1.0, and releases 1.1 and 1.2 changed only what lies inside the block and
-the timing views.
+Figures below come from run r17, the release run of release 1.4, unless
+another run is named. Releases 1.3 and 1.4 change nothing at the boundary
+but the timing views and, in 1.4, the constraints of the faster grade: the
+pins, outline and modes are those of release 1.0, and releases 1.1 and 1.2
+changed only what lies inside the block and the timing views.
 
-1.1 Release 1.3
+1.1 Release 1.4
+---------------
+
+Release 1.4 is one new layout of the release 1.3 RTL, built to the 1.2 GHz
+grade's constraints and signed off at both grades. Its abstract is release
+1.3's file byte for byte, and ``make check-pin-order`` finds the r17
+layout's pin order equal to ``doc/pin_order.rst``. The outline, modes, bumps
+and scan interface are unchanged. The timing views keep the 873 pins, 20
+buses and 1,638 arcs of release 1.3, with new values from the new tree and
+paths. The top
+reads the constraints of the grade that it runs, written by the routed
+timing sessions of that grade (``timing_1060/`` and ``timing_1200/``).
+
+1.2 Release 1.3
 ---------------
 
 Release 1.3 builds the layout again from the RTL of release 1.2. The
@@ -156,23 +169,22 @@ The top must deliver ``clk`` to the block's clock pin with its own insertion
 delay and balance the block's latency against the neighbours' registers.
 The table gives the latency at the registers, midway between early and late
 arrival, and the spread of arrivals across the registers, from the routed
-timing reports of run r14. The latencies include the port entry from the pin
-to the root buffer (37.2 ps at SS, 20.0 ps at FF), which contains the
-constraints' BUFx4 driver standing for the top's. The floorplan document's
-clock section breaks the latency down by stage.
+timing reports of run r17, which are the same at both grades. The
+latencies include the port entry from the pin to the root buffer (40.1 ps at
+SS, 22.0 ps at FF), which contains the constraints' BUFx4 driver standing
+for the top's. The floorplan document's clock section breaks the latency
+down by stage.
 
 ======== ============ ============ ============ ============
 Clock    Latency SS   Skew SS      Latency FF   Skew FF
 ======== ============ ============ ============ ============
-clk      351.8 ps     49.1 ps      203.3 ps     49.2 ps
-pclk     201.2 ps     13.9 ps      122.1 ps     8.0 ps
+clk      355.1 ps     47.6 ps      206.4 ps     35.1 ps
+pclk     184.9 ps     8.8 ps       107.7 ps     7.3 ps
 ======== ============ ============ ============ ============
 
-The ``clk`` latency is 71.6 ps shorter at SS than in release 1.2 (423.4 ps
-in r12) and 41.8 ps shorter at FF. The tree has five buffers and two gates
-on the mean register path, against eight and two in r12, and its root
-buffer is SLVT. The top must balance against the new figures, which the
-timing views carry.
+The ``clk`` latency is 3.3 ps longer at SS than in release 1.3 (351.8 ps in
+r14) and 3.1 ps longer at FF, so a top balanced to release 1.3 moves by
+that much. The ``pclk`` latency is 16.3 ps shorter at SS.
 
 4.3 Timing views
 ----------------
@@ -190,21 +202,21 @@ and ``scan_en`` carry no arcs, so scan is timed at the top with the
 not in the models.
 
 The SRAMs have typical-corner timing views only, used at both corners with a
-10% derate, so every path through an SRAM is an estimate. In r10 the worst
-setup path at SS started at a window bank (+57.4 ps). In r14 the worst
-path out of a window bank, the compare path into ``select_hit``, has
-+78.7 ps in the routed timing report, and the worst setup endpoint is the
-input path from ``pcie_tdata[17]`` into the ingress at +76.9 ps, so the
-block's setup figure at its ports does not rest on an SRAM. The views are
-written from the r14 layout, so they hold its insertion delay. Their form and arcs are those of release 1.0.
+10% derate, so every path through an SRAM is an estimate. In r17 the worst
+setup endpoints at 833 ps lie on register paths (+3.7 ps at SS), the inputs
+have +6.6 ps and the outputs +6.7 ps, all in the routed report at 1.2 GHz.
+At 1.06 GHz the worst endpoint is an input at +57.6 ps. The views are
+written from the r17 layout and serve both grades, since a timing model
+holds arcs and checks but no period. Their form and arcs are those of
+release 1.0.
 
-Hold inside the block is met by +3.5 ps at FF and +11.4 ps at SS in the
-sign-off of r14, which times the block alone with its own parasitics. A
-top that times the block flat, with its own clock and the neighbours'
+Hold inside the block is met by +4.8 ps at FF in the routed report of r17
+at both grades, which times the block alone with its own parasitics. A top
+that times the block flat, with its own clock and the neighbours'
 parasitics, can read internal hold a few picoseconds lower than the block
 alone, and the views do not carry internal paths. No flat run of a top was
-made, so the top should time the block flat at FF once before its own
-hold repair, and hold misses inside the block are mended in the block.
+made, so the top should time the block flat at FF once before its own hold
+repair, and hold misses inside the block are mended in the block.
 
 5. Resets
 =========
@@ -281,101 +293,103 @@ enables, and in idle only the macros' leakage is left.
 7.1 Full load
 -------------
 
-The table compares the power check with the whole sign-off run, both on the
-r14 layout and in the same window (20028.2 to 24208.2 ns of the workload
-test, seed 1, 0.943 ns clock), and gives the power check on r12 beside them.
+The table gives the power check on the r17 layout at both grades, each in
+the window of its own workload run (20028.2 to 24208.2 ns at 0.943 ns and
+19758.2 to 23558.2 ns at 0.833 ns, seed 1), with release 1.3's r14 at
+1.06 GHz beside them. At 1.2 GHz the specified macro power is the
+specification's times 943/833, 4.53 mW for each SRAM and 2.27 mW for the
+register file.
 
-================================ ============ ============= ============
-Group                            Check (mW)   Sign-off (mW) r12 (mW)
-================================ ============ ============= ============
-Clock network                    4.103        4.036         4.381
-Sequential cells                 6.485        6.412         6.486
-Combinational cells              11.747       11.470        11.766
-Standard cells                   22.335       21.919        22.633
-Macros, Liberty                  8.688        8.674         8.648
-Macros, specified, all selected  42.000       42.000        42.000
-Total                            73.024       72.593        73.281
-Macros, specified, by enables    9.808                      9.764
-================================ ============ ============= ============
+================================ ============ ============ ============
+Group                            r17, 1.06    r17, 1.2     r14, 1.06
+                                 GHz (mW)     GHz (mW)     GHz (mW)
+================================ ============ ============ ============
+Clock network                    4.287        4.813        4.103
+Sequential cells                 6.643        7.492        6.485
+Combinational cells              12.309       13.942       11.747
+Standard cells                   23.240       26.247       22.335
+Macros, Liberty                  8.652        9.540        8.688
+Macros, specified, all selected  42.000       47.570       42.000
+Total                            73.892       83.357       73.024
+Macros, specified, by enables    9.808        10.972       9.808
+================================ ============ ============ ============
 
-Sign-off reports 72.6 mW in all, of which 21.9 mW is standard cells (clock,
-sequential and combinational groups as above), and 50.7 mW the macros,
-which is their Liberty power and the specified 42 mW together. The sign-off
-Liberty figure above is that macro total less the specified 42 mW. The two
-tools use the same test, seed, window and corner, and agree within 0.6% on
-the total. Standard-cell power differs by 1.9% (0.42 mW). The power check
-reads the router's parasitics, and sign-off extracts its own from the same
-rules with less capacitance, as the run record of r12 found. Both runs of
-the netlist draw other traffic than the RTL run of the workload (2,818
-against 2,709 descriptors), because the simulator orders the testbench's
-random draws by process (run record of r13, section 7).
+Standard-cell power at 1.06 GHz rose 0.905 mW (4.1%) from r14. The layout
+has 1,832 more cells, 9.0% of them SLVT against 5.4%, and its clock gates
+with late enables are SLVT. Every macro of the workload's traffic draws the
+same specified power at both grades, since sign-off adds the selected figure
+to every macro. Both runs of the netlist draw other traffic than the RTL run
+of the workload, because the simulator orders the testbench's random draws
+by process (run record of r13, section 7).
 
 7.2 Idle
 --------
 
-The table gives idle power from the power check on the r14 layout, in the
-window 7868.2 to 11643.8 ns of the idle test, with r12 beside it. Sign-off
-measures the full-load workload only.
+The table gives idle power from the power check on the r17 layout at both
+grades, with r14 beside it. Sign-off measures the full-load workload only.
 
-================================ ============ ============
-Group                            r14 (mW)     r12 (mW)
-================================ ============ ============
-Clock network                    0.775        0.894
-Sequential cells                 0.385        0.361
-Combinational cells              1.158        0.976
-Standard cells                   2.317        2.231
-Macros, Liberty                  1.418        1.418
-Macros, specified, all selected  42.000       42.000
-Total                            45.735       45.649
-Macros, specified, by enables    1.100        1.100
-================================ ============ ============
+================================ ============ ============ ============
+Group                            r17, 1.06    r17, 1.2     r14, 1.06
+                                 GHz (mW)     GHz (mW)     GHz (mW)
+================================ ============ ============ ============
+Clock network                    0.865        0.936        0.775
+Sequential cells                 0.450        0.482        0.385
+Combinational cells              1.422        1.484        1.158
+Standard cells                   2.737        2.902        2.317
+Macros, Liberty                  1.418        1.418        1.418
+Macros, specified, all selected  42.000       47.570       42.000
+Total                            46.155       51.890       45.735
+Macros, specified, by enables    1.100        1.100        1.100
+================================ ============ ============ ============
 
 No macro is enabled in the window, so the specified macro power by enables
 is the deselected figure of all eleven, and the macros' Liberty power is
-their leakage alone (128.9 uW each). The idle bar of release 1.2 is that the
-macros draw their views' leakage alone, which r14 meets. Idle
-combinational power rose 0.182 mW from r12, in the input port buffers, now
-kept at their pins, and the setup repair buffers behind the inputs that the
-idle test toggles (run record of r13, section 6).
+their leakage alone (128.9 uW each). Standard-cell leakage is 1.461 mW in
+idle at both grades, half of idle standard-cell power at 1.2 GHz, so the
+idle ratio is highest at the slower grade.
 
 7.3 Quarter load
 ----------------
 
-The table gives quarter-load power from the power check on the r14 layout,
-in the window 1778.2 to 7442.0 ns of the quarter test, with r12 beside it.
+The table gives quarter-load power from the power check on the r17 layout
+at both grades, with r14 beside it.
 
-================================ ============ ============
-Group                            r14 (mW)     r12 (mW)
-================================ ============ ============
-Clock network                    2.295        2.552
-Sequential cells                 2.079        2.059
-Combinational cells              3.838        3.671
-Standard cells                   8.213        8.281
-Macros, Liberty                  3.188        3.189
-Macros, specified, all selected  42.000       42.000
-Total                            53.401       53.470
-Macros, specified, by enables    3.242        3.248
-================================ ============ ============
+================================ ============ ============ ============
+Group                            r17, 1.06    r17, 1.2     r14, 1.06
+                                 GHz (mW)     GHz (mW)     GHz (mW)
+================================ ============ ============ ============
+Clock network                    2.494        2.788        2.295
+Sequential cells                 2.172        2.435        2.079
+Combinational cells              4.132        4.552        3.838
+Standard cells                   8.799        9.775        8.213
+Macros, Liberty                  3.181        3.411        3.188
+Macros, specified, all selected  42.000       47.570       42.000
+Total                            53.980       60.756       53.401
+Macros, specified, by enables    3.242        3.542        3.242
+================================ ============ ============ ============
 
 7.4 Ratios
 ----------
 
-The specification's idle and quarter-load limits apply to standard-cell power,
-which counts the clock network, sequential and combinational cells and no
-macro. The table gives the ratios of the power check on the r14 layout, and
-the macro Liberty power that releases 1.1 to 1.3 limit at part load.
+The specification's idle and quarter-load limits apply to standard-cell
+power, which counts the clock network, sequential and combinational cells
+and no macro. The table gives the ratios of the power check on the r17
+layout at each grade, and the macro Liberty power that releases 1.1 to 1.4
+limit at part load.
 
-============== ==================== =========== =========== ============ ==========
-Workload       Standard cells (mW)  Ratio (%)   Limit (%)   Macros (mW)  Limit (mW)
-============== ==================== =========== =========== ============ ==========
-Full load      22.335               100.00                  8.688
-Idle           2.317                10.37       12          1.418        leakage
-Quarter load   8.213                36.77       40          3.188        6
-============== ==================== =========== =========== ============ ==========
+============== ========= ============== =========== =========== ============ ==========
+Workload       Grade     Standard cells Ratio (%)   Limit (%)   Macros (mW)  Limit (mW)
+                         (mW)
+============== ========= ============== =========== =========== ============ ==========
+Full load      1.06 GHz  23.240         100.00                  8.652
+Idle           1.06 GHz  2.737          11.78       12          1.418        leakage
+Quarter load   1.06 GHz  8.799          37.86       40          3.181        6
+Full load      1.2 GHz   26.247         100.00                  9.540
+Idle           1.2 GHz   2.902          11.06       12          1.418        leakage
+Quarter load   1.2 GHz   9.775          37.24       40          3.411        6
+============== ========= ============== =========== =========== ============ ==========
 
-Taken over sign-off's full-load standard-cell power of 21.916 mW instead, the
-ratios are 10.56% and 37.47%. Run r12 gave 9.86% and 36.59% in the power
-check.
+Release 1.3's r14 gave 10.37% and 36.77% at 1.06 GHz.
 
 8. Scan
 =======
@@ -388,7 +402,7 @@ interface.
 Item                 Value
 ==================== ===========================================================
 Chains               16, ``scan_in[i]`` to ``scan_out[i]``, on the south edge
-Length               1,522 to 1,523 flops (runs r13 and r14)
+Length               1,522 to 1,523 flops (runs r13, r14 and r17)
 Shift clock          ``clk`` at up to 100 MHz, every flop on the core tree
 ``test_mode``        1 in shift and capture, 0 in operation
 ``scan_en``          1 in shift, 0 in capture and in operation
