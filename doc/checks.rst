@@ -61,8 +61,18 @@ Layout     ``build/ide_slice/final/ide_slice.def``     ``build/ide_slice/place/i
 Netlist    ``build/ide_slice/final/ide_slice.v``       ``build/ide_slice/place/ide_slice.v``
 Parasitics ``build/ide_slice/final/ide_slice_SS.spef`` estimated from placement
 Chain list ``build/ide_slice/place/scan_chains.txt``   the same
-Results    ``build/ide_slice/checks/final/``           ``build/ide_slice/checks/place/``
+Results    ``build/ide_slice/checks/final_1200/``      ``build/ide_slice/checks/place_1200/``
 ========== =========================================== =======================================
+
+Since release 1.4 one layout serves two speed grades, and ``GRADE`` picks
+the grade under check (1200 by default, or 1060). It selects the grade's
+functional constraints for the clock tree, power and hold cell checks, its
+clock period for the testbench runs on the netlist, its macro power from
+the grade's limits, the routed timing reports that the clock budget check
+reads (``build/ide_slice/final/timing_GRADE/``), and the results folder,
+whose name ends in the grade. ``make signoff`` runs ``make checks`` at each
+grade after that grade's sign-off. The limits of section 3 are the same at
+both grades.
 
 Release 1.2 ran these checks on the ECO's layout in its own build folder.
 Since the merge of release 1.3 they read the one build of the table again,

@@ -234,6 +234,57 @@ record is the file named in the first column.
      - not run
      - 17,485
 
+   * - r15_r14_at_833ps
+     - release 1.3 RTL
+     - r14's routed layout timed at 833 ps, no flow
+     - 104,410
+     - -31.3
+     - -1,144.8
+     - +4.8 (FF)
+     -
+     -
+     - 17,588
+   * - r16_grade_1200_trials, trial T15
+     - release 1.3 RTL
+     - global route at 833 ps with the flow of release 1.3
+     - 105,902
+     - -22.5
+     - -73.5
+     - -11.6 (FF, before the ECO stage)
+     - 351
+     - not run
+     - 17,731
+   * - r16_grade_1200_trials, trial T18
+     - release 1.3 RTL
+     - final views, SLVT clock gates after the tree
+     - 106,500
+     - +3.8
+     - 0
+     - +4.8 (FF)
+     - not kept
+     - 0 (router)
+     - 17,751
+   * - r16_grade_1200_trials, trial T22
+     - release 1.3 RTL
+     - final views, SLVT clock gates from a trial tree
+     - not kept
+     - -6.6
+     - -15.0
+     - +4.8 (FF)
+     - not kept
+     - 0 (router)
+     - not kept
+   * - r17_release_1_4
+     - release 1.3 RTL
+     - clean build at 833 ps (T25), sign-off at both grades
+     - 106,242
+     - +3.7 at 833 ps, +57.6 at 943 ps
+     - 0
+     - +4.8 (FF)
+     - 356
+     - 0 (router); sign-off in the run record
+     - 17,718
+
 Area for a placed run is the standard-cell area after global placement, and
 for a synthesis run the synthesis estimate. Overflow is the global router's
 total of tracks over the capacity left after the 25% adjustment, summed over
