@@ -33,7 +33,7 @@ The table lists the clock, reset and test ports. All are on the south edge.
 ============== ===== ===== ===================================================
 Port           Dir   Width Description
 ============== ===== ===== ===================================================
-clk            in    1     Core clock, 1.06 GHz
+clk            in    1     Core clock, 1.06 GHz, or 1.2 GHz at the faster grade
 rst_n          in    1     Core reset, active low, asynchronous assertion
 pclk           in    1     APB clock, 100 MHz, asynchronous to ``clk``
 presetn        in    1     APB reset, active low, asynchronous assertion
@@ -167,8 +167,9 @@ apb_irq        out   1     Interrupt, level, high while an enabled cause is set
 3.1 Clocks and modes
 --------------------
 
-In the functional mode ``clk`` runs at up to 1.06 GHz and ``pclk`` at up to
-100 MHz, with no phase relation between them. In the scan mode
+In the functional mode ``clk`` runs at up to 1.06 GHz, or 1.2 GHz at the
+faster speed grade, and ``pclk`` at up to 100 MHz, with no phase relation
+between them. Every cycle count of this document holds at both grades. In the scan mode
 (``test_mode`` = 1) every flop is clocked from ``clk`` at up to 100 MHz and
 shifts while ``scan_en`` is high. The scan mode also bypasses the reset
 synchronizers, so ``rst_n`` and ``presetn`` then act on their domains

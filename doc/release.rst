@@ -643,7 +643,9 @@ Nothing was on the pending list. The items below were known and stayed open.
 ``make handoff`` writes ``build/ide_slice/handoff/``, the views of the
 layout that main builds, with a SHA-256 list of its files. At the commits
 of release 1.2 it wrote ``build/ide_slice_eco/handoff/`` from the ECO's
-layout, with the same files. The table lists what it holds.
+layout, with the same files. Since release 1.4 the timing and power reports
+and the constraints stand in one folder for each grade, and the views serve
+both. The table lists what it holds.
 
 +----------------------------------------------+------------------------------------------------+
 | File                                         | Contents                                       |
@@ -659,18 +661,19 @@ layout, with the same files. The table lists what it holds.
 +----------------------------------------------+------------------------------------------------+
 | ``ide_slice_SS.spef``, ``ide_slice_FF.spef`` | extracted parasitics                           |
 +----------------------------------------------+------------------------------------------------+
-| ``ide_slice_func.sdc``, ``_scan.sdc``        | constraints of the two modes                   |
+| ``timing_1060/``, ``timing_1200/``           | for each grade and each mode at SS and FF:     |
+|                                              | slack by clock group, worst 20 setup and hold  |
+|                                              | paths, clock latency by stage and skew, slew,  |
+|                                              | capacitance and fanout limits, a summary, and  |
+|                                              | the constraints as the timer read them         |
+|                                              | (``func_SS.sdc`` and the rest)                 |
 +----------------------------------------------+------------------------------------------------+
-| ``timing/``                                  | for each mode at SS and FF: slack by clock     |
-|                                              | group, worst 20 setup and hold paths,          |
-|                                              | clock latency by stage and skew, slew,         |
-|                                              | capacitance and fanout limits, a summary       |
+| ``power_1060/``, ``power_1200/``: the files  | power by group of each workload at the grade,  |
+| ``ide_slice_power_workload.rpt``,            | with its window, source run and annotated pins |
+| ``_idle.rpt``, ``_quarter.rpt``              |                                                |
 +----------------------------------------------+------------------------------------------------+
-| ``ide_slice_power_workload.rpt``,            | power by group of each workload with its       |
-| ``_idle.rpt``, ``_quarter.rpt``              | window, source run and annotated pins          |
-+----------------------------------------------+------------------------------------------------+
-| ``ide_slice_power_ratios.rpt``,              | the two ratios and the summary tables          |
-| ``ide_slice_power.rst``                      |                                                |
+| ``ide_slice_power_ratios.rpt``,              | the two ratios and the summary tables, in      |
+| ``ide_slice_power.rst``                      | each power folder                              |
 +----------------------------------------------+------------------------------------------------+
 | ``SHA256SUMS``                               | checksums of every file above                  |
 +----------------------------------------------+------------------------------------------------+
