@@ -298,7 +298,24 @@ if {$needed} {
   set cells_before [llength [$block getInsts]]
 
   global_route -start_incremental
+
+  # The scan enable is held constant in both modes, so the timer sees no
+  # slew on its tree, while sign-off checks it there. Repairs before the tree
+  # stage put weak inverter pairs into it (28 pins over the SS slew limit of
+  # 320 ps in the first sign-off of r17), so the case analysis is lifted for
+  # the design repair and set again after it.
+  set enable_port [get_ports $scan_enable_port]
+  foreach mode {func scan} {
+    set_mode $mode
+    unset_case_analysis $enable_port
+  }
+  set_mode func
   repair_design
+  foreach {mode value} {func 0 scan 1} {
+    set_mode $mode
+    set_case_analysis $value $enable_port
+  }
+  set_mode func
   repair_timing -setup -setup_margin $eco_setup_margin
   trim_register_skew
 
