@@ -692,11 +692,11 @@ the faults found (J rows) and the cases found sound (N rows).
      - None in release 1.3, where it was listed as open. In release 1.4
        the ECO stage gives the key table and tracker gates the ICGx8DC
        SLVT cell on the routed design and keeps it from the repairs. The
-       r17 layout reads 58.0 and 58.1 ps at the tracker, 48.4 and 51.6 ps
+       r18 layout reads 58.0 and 58.1 ps at the tracker, 48.4 and 51.6 ps
        at the key tables and at most 58.2 ps at the window banks at SS.
        TT was not read.
      - timing queries of the review on r13 (not kept); timing session on
-       the r17 layout (run record of r17)
+       the r18 layout (run record of r18)
    * - J2
      - One leaf net (a BUFx6f) drives the four window bank gates, which lie
        85 um apart, so the clock pins of banks 0 and 1 read 89.7 ps at SS

@@ -407,14 +407,14 @@ Since release 1.4 the stage builds a trial tree first, in a session of its
 own, and lists the clock gates whose enables miss the setup margin against
 it. Gates near the root see their clock long before the registers that
 launch their enables, and an SLVT gate needs about 23 ps less setup at SS
-than an RVT one. The listed gates (163 in r17) take their SLVT cells before
+than an RVT one. The listed gates (163 in r18) take their SLVT cells before
 the real tree is built, so the tree balances their faster delay. The ECO
 stage then gives the gates of the key tables and the tracker the ICGx8DC
 SLVT cell, so that their macros' clock pins meet the slew aim (finding J1),
 and trims the register skew on the routed design. Each buffer or gate that
 makes one of the latest registers late takes a faster cell, and each gate
 that makes one of the earliest early takes a slower threshold where its
-enable keeps the margin. In r17 this took the skew from 52.7 to 47.6 ps at
+enable keeps the margin. In r18 this took the skew from 52.7 to 47.6 ps at
 SS (run record of r16, trial T25).
 
 ================== ======================================
@@ -442,7 +442,7 @@ buffers and the wires between cells. The port entry runs from the pin to the
 root buffer and contains the driving cell of the constraints (BUFx4), which
 stands for the driver at the top level. The figures are late arrivals of the
 rising edge with the 5% late derate, from the routed timing reports of the
-r17 layout in the ``func`` mode (``make timing-reports``), which are the
+r18 layout in the ``func`` mode (``make timing-reports``), which are the
 same at both grades.
 
 The table gives the breakdown at SS. The mean is over the 24,257 ``clk``
@@ -546,7 +546,7 @@ early and late arrival, and skew here is the spread of those midpoints. The
 table gives both from the routed timing reports of the r09 layout, of the
 r10 layout, which is the same netlist and flow on the 3:2 die, of the r11
 and r12 layouts of releases 1.1 and 1.2, of the r13 and r14 layouts of
-release 1.3, and of the r17 layout of release 1.4, whose clock figures are
+release 1.3, and of the r18 layout of release 1.4, whose clock figures are
 the same at both grades. Releases 1.3 and 1.4 bound the ``clk`` latency at
 SS to 360 ps and its skew to 51.6 ps (``make check-clock-budget``).
 
@@ -561,7 +561,7 @@ r11     423.3    245.1    51.6     40.5     472.9    229.6    18.0
 r12     423.4    245.1    51.6     40.5     473.0    229.6    18.0
 r13     363.6    206.9    49.3     49.2     411.8    201.2    13.9
 r14     351.8    203.3    49.1     49.2     399.4    201.2    13.9
-r17     355.1    206.4    47.6     35.1     396.7    184.9    8.8
+r18     355.1    206.4    47.6     35.1     396.7    184.9    8.8
 ======= ======== ======== ======== ======== ======== ======== ========
 
 The r13 tree has five buffers and two gates on the mean register path

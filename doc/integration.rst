@@ -30,7 +30,7 @@ File                           Contents
 ``power_1200/``                each grade
 ============================== ==================================================
 
-Figures below come from run r17, the release run of release 1.4, unless
+Figures below come from run r18, the release run of release 1.4, unless
 another run is named. Releases 1.3 and 1.4 change nothing at the boundary
 but the timing views and, in 1.4, the constraints of the faster grade: the
 pins, outline and modes are those of release 1.0, and releases 1.1 and 1.2
@@ -41,7 +41,7 @@ changed only what lies inside the block and the timing views.
 
 Release 1.4 is one new layout of the release 1.3 RTL, built to the 1.2 GHz
 grade's constraints and signed off at both grades. Its abstract is release
-1.3's file byte for byte, and ``make check-pin-order`` finds the r17
+1.3's file byte for byte, and ``make check-pin-order`` finds the r18
 layout's pin order equal to ``doc/pin_order.rst``. The outline, modes, bumps
 and scan interface are unchanged. The timing views keep the 873 pins, 20
 buses and 1,638 arcs of release 1.3, with new values from the new tree and
@@ -169,7 +169,7 @@ The top must deliver ``clk`` to the block's clock pin with its own insertion
 delay and balance the block's latency against the neighbours' registers.
 The table gives the latency at the registers, midway between early and late
 arrival, and the spread of arrivals across the registers, from the routed
-timing reports of run r17, which are the same at both grades. The
+timing reports of run r18, which are the same at both grades. The
 latencies include the port entry from the pin to the root buffer (40.1 ps at
 SS, 22.0 ps at FF), which contains the constraints' BUFx4 driver standing
 for the top's. The floorplan document's clock section breaks the latency
@@ -202,15 +202,15 @@ and ``scan_en`` carry no arcs, so scan is timed at the top with the
 not in the models.
 
 The SRAMs have typical-corner timing views only, used at both corners with a
-10% derate, so every path through an SRAM is an estimate. In r17 the worst
+10% derate, so every path through an SRAM is an estimate. In r18 the worst
 setup endpoints at 833 ps lie on register paths (+3.7 ps at SS), the inputs
 have +6.6 ps and the outputs +6.7 ps, all in the routed report at 1.2 GHz.
 At 1.06 GHz the worst endpoint is an input at +57.6 ps. The views are
-written from the r17 layout and serve both grades, since a timing model
+written from the r18 layout and serve both grades, since a timing model
 holds arcs and checks but no period. Their form and arcs are those of
 release 1.0.
 
-Hold inside the block is met by +4.8 ps at FF in the routed report of r17
+Hold inside the block is met by +4.8 ps at FF in the routed report of r18
 at both grades, which times the block alone with its own parasitics. A top
 that times the block flat, with its own clock and the neighbours'
 parasitics, can read internal hold a few picoseconds lower than the block
@@ -293,7 +293,7 @@ enables, and in idle only the macros' leakage is left.
 7.1 Full load
 -------------
 
-The table gives the power check on the r17 layout at both grades, each in
+The table gives the power check on the r18 layout at both grades, each in
 the window of its own workload run (20028.2 to 24208.2 ns at 0.943 ns and
 19758.2 to 23558.2 ns at 0.833 ns, seed 1), with release 1.3's r14 at
 1.06 GHz beside them. At 1.2 GHz the specified macro power is the
@@ -301,7 +301,7 @@ specification's times 943/833, 4.53 mW for each SRAM and 2.27 mW for the
 register file.
 
 ================================ ============ ============ ============
-Group                            r17, 1.06    r17, 1.2     r14, 1.06
+Group                            r18, 1.06    r18, 1.2     r14, 1.06
                                  GHz (mW)     GHz (mW)     GHz (mW)
 ================================ ============ ============ ============
 Clock network                    4.287        4.813        4.103
@@ -325,11 +325,11 @@ by process (run record of r13, section 7).
 7.2 Idle
 --------
 
-The table gives idle power from the power check on the r17 layout at both
+The table gives idle power from the power check on the r18 layout at both
 grades, with r14 beside it. Sign-off measures the full-load workload only.
 
 ================================ ============ ============ ============
-Group                            r17, 1.06    r17, 1.2     r14, 1.06
+Group                            r18, 1.06    r18, 1.2     r14, 1.06
                                  GHz (mW)     GHz (mW)     GHz (mW)
 ================================ ============ ============ ============
 Clock network                    0.865        0.936        0.775
@@ -351,11 +351,11 @@ idle ratio is highest at the slower grade.
 7.3 Quarter load
 ----------------
 
-The table gives quarter-load power from the power check on the r17 layout
+The table gives quarter-load power from the power check on the r18 layout
 at both grades, with r14 beside it.
 
 ================================ ============ ============ ============
-Group                            r17, 1.06    r17, 1.2     r14, 1.06
+Group                            r18, 1.06    r18, 1.2     r14, 1.06
                                  GHz (mW)     GHz (mW)     GHz (mW)
 ================================ ============ ============ ============
 Clock network                    2.494        2.788        2.295
@@ -373,7 +373,7 @@ Macros, specified, by enables    3.242        3.542        3.242
 
 The specification's idle and quarter-load limits apply to standard-cell
 power, which counts the clock network, sequential and combinational cells
-and no macro. The table gives the ratios of the power check on the r17
+and no macro. The table gives the ratios of the power check on the r18
 layout at each grade, and the macro Liberty power that releases 1.1 to 1.4
 limit at part load.
 
@@ -402,7 +402,7 @@ interface.
 Item                 Value
 ==================== ===========================================================
 Chains               16, ``scan_in[i]`` to ``scan_out[i]``, on the south edge
-Length               1,522 to 1,523 flops (runs r13, r14 and r17)
+Length               1,522 to 1,523 flops (runs r13, r14 and r18)
 Shift clock          ``clk`` at up to 100 MHz, every flop on the core tree
 ``test_mode``        1 in shift and capture, 0 in operation
 ``scan_en``          1 in shift, 0 in capture and in operation

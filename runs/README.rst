@@ -274,15 +274,27 @@ record is the file named in the first column.
      - not kept
      - 0 (router)
      - not kept
-   * - r17_release_1_4
+   * - r17_release_1_4_first
      - release 1.3 RTL
-     - clean build at 833 ps (T25), sign-off at both grades
+     - clean build at 833 ps (T25); 1.2 GHz sign-off stopped on the scan
+       enable tree's slew
      - 106,242
      - +3.7 at 833 ps, +57.6 at 943 ps
      - 0
      - +4.8 (FF)
      - 356
-     - 0 (router); sign-off in the run record
+     - not reached
+     - 17,718
+   * - r18_release_1_4
+     - release 1.3 RTL
+     - clean build at 833 ps with the scan enable repair, sign-off at both
+       grades
+     - 106,242
+     - +3.7 at 833 ps, +57.6 at 943 ps
+     - 0
+     - +4.8 (FF)
+     - 356
+     - in the run record
      - 17,718
 
 Area for a placed run is the standard-cell area after global placement, and

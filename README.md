@@ -12,26 +12,26 @@ from SystemVerilog RTL through a Tcl flow driven by make. Since release 1.4
 the same layout also serves a faster speed grade with the core clock at
 1.2 GHz.
 
-![Routed layout, run r17](doc/layout.png)
+![Routed layout, run r18](doc/layout.png)
 
 **State.** Main holds release 1.4: one layout of the release 1.3 RTL, built
 at the 1.2 GHz grade's constraints (833 ps, port budgets scaled with the
 period) and signed off at both grades, with the abstract, pins and pin
-order of release 1.3. Run r17 built it from commit `f4b5726` in a clean
+order of release 1.3. Run r18 built it from commit `62eba79` in a clean
 clone with an empty build folder; `make signoff` runs both sign-off
 configurations one after the other and the own checks of each grade. The
-figures below come from r17. Its sign-off runs had not ended when this
+figures below come from r18. Its sign-off runs had not ended when this
 table was written, so the figures are those of the routed timing reports
-and the own checks of r17, and the rows marked not yet read wait for the
+and the own checks of r18, and the rows marked not yet read wait for the
 sign-off command.
 
 ## Targets and results
 
-The table gives the targets against the results of r17 at each grade, with
+The table gives the targets against the results of r18 at each grade, with
 the check that gave each figure. Where a target is the same at both grades,
 one figure stands for both.
 
-| Target | Specification | 1.06 GHz (r17) | 1.2 GHz (r17) | Source |
+| Target | Specification | 1.06 GHz (r18) | 1.2 GHz (r18) | Source |
 |---|---|---|---|---|
 | Core clock, setup at SS | 943 ps, at least +42 ps; 833 ps, not negative | +57.6 ps (routed report) | +3.7 ps (routed report) | sign-off |
 | Hold, every mode and corner | no negative slack | +4.8 ps at FF (routed report) | +4.8 ps at FF (routed report) | sign-off |
@@ -48,7 +48,7 @@ one figure stands for both.
 | SRAM enables | none in idle, addressed banks only | none in idle, addressed banks only at quarter load | none in idle, addressed banks only at quarter load | own check |
 | Flops behind clock gates | at least 95% | 98.90% | the same | own check |
 | Vt mix | SLVT at most 25% | 9.00% | the same | own check |
-| Macro clock pin slew at SS | tree's aim of 60 ps | 46.6 to 58.2 ps | the same | timing session of r17 |
+| Macro clock pin slew at SS | tree's aim of 60 ps | 46.6 to 58.2 ps | the same | timing session of r18 |
 | Static IR drop | 2.4% at full load | not yet read | not yet read | sign-off |
 | DRC | none | 0 router markers; sign-off deck not yet read | the same | sign-off |
 | Mutants killed | no lower than 1.3's (27 of 30, 17 of 20) | not yet read | not yet read | sign-off goals |
@@ -57,7 +57,8 @@ one figure stands for both.
 
 The sign-off checks, the power of each workload, the trials and the notes
 of each run are in `doc/release.rst` and the run records (`runs/r15_r14_at_833ps.rst`,
-`runs/r16_grade_1200_trials.rst` and `runs/r17_release_1_4.rst` for release 1.4).
+`runs/r16_grade_1200_trials.rst`, `runs/r17_release_1_4_first.rst` and `runs/r18_release_1_4.rst` for
+release 1.4).
 
 ## Using it
 
@@ -104,7 +105,11 @@ which is the project's sign-off. Only SIGNOFF PASS is signed off.
   the idle ratio at 1.06 GHz is 11.78% against 12%, so little room is left
   on either.
 - The macro clock pins meet the tree's slew aim at SS (46.6 to 58.2 ps in
-  r17); TT was not read.
+  r18); TT was not read.
+- The scan enable tree is kept from the repairs only from the tree stage
+  on, and the stages before it put weak inverters into it. The ECO stage
+  repairs their slew with the enable's case analysis lifted (run record of
+  r17), but the tree itself is not kept whole from the stitch on.
 - The reset window case cannot see the masks of `aes_tx_ready` and
   `fab_awready`, and sees those of the ingress and the response channel
   only in part (findings H7 and H8). The mask's asynchronous fall into unit
