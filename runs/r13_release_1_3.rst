@@ -656,4 +656,4 @@ with 29 checks, the record check among them (``signoff_release_r13_excerpt.txt``
 - The timing views were compared with release 1.2's by a reading made for
   this record, which is not kept.
 - The open items of release 1.2 that this release does not close stay open
-  (IDE slice releases, section 4.4).
+  (IDE slice releases, section 5.4).

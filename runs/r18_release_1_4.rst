@@ -116,12 +116,20 @@ Full load, clock network         4.103        4.287        4.813
 Full load, sequential            6.485        6.643        7.492
 Full load, combinational         11.747       12.309       13.942
 Full load, standard cells        22.335       23.240       26.247
+Full load, macros, Liberty       8.688        8.652        9.540
+Full load, total of the check    73.024       73.892       83.357
+Idle, clock network              0.775        0.865        0.936
+Idle, sequential                 0.385        0.450        0.482
+Idle, combinational              1.158        1.422        1.484
 Idle, standard cells             2.317        2.737        2.902
-Quarter load, standard cells     8.213        8.799        9.775
+Idle, macros, Liberty            1.418        1.418        1.418
+Quarter, clock network           2.295        2.494        2.788
+Quarter, sequential              2.079        2.172        2.435
+Quarter, combinational           3.838        4.132        4.552
+Quarter, standard cells          8.213        8.799        9.775
+Quarter, macros, Liberty         3.188        3.181        3.411
 Idle ratio                       10.37        11.78        11.06
 Quarter-load ratio               36.77        37.86        37.24
-Macros, Liberty, full load       8.688        8.652        9.540
-Total, the check                 73.024       73.892       83.357
 ================================ ============ ============ ============
 
 Idle standard-cell leakage is 1.461 mW at both grades. At 1.06 GHz the idle
