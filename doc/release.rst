@@ -5,41 +5,43 @@ IDE slice releases
 1. Releases
 ===========
 
-Release 1.3 of ``ide_slice`` is the block built again from the RTL of
-release 1.2, with a shallower clock tree, hold repaired on extracted wires
-and the setup margin back. Release 1.2 is the routed 1.1 layout with a
+Release 1.4 of ``ide_slice`` lays out the RTL of release 1.3 again for a
+speed grade of 1.2 GHz, and one layout serves that grade and the
+specification's 1.06 GHz. Release 1.3 is the block built again from the
+RTL of release 1.2, with a shallower clock tree, hold repaired on extracted
+wires and the setup margin back. Release 1.2 is the routed 1.1 layout with a
 functional ECO, in which every unit behind a port handshake that the top
 level masks in reset takes only what its port accepted. Release 1.1 is
 release 1.0 with a clock gate in front of every SRAM macro and scan chains
 that keep each clock net's flops together, laid out on the same die. The
-table identifies the four, and section 2 gives the commit and the commands
+table identifies the five, and section 2 gives the commit and the commands
 that rebuild each.
 
-======================= ==================== ==================== ==================== ====================
-Item                    1.3                  1.2                  1.1                  1.0
-======================= ==================== ==================== ==================== ====================
-RTL                     1.1 with the ECO's   1.1 with the patch   1.0 with the gated   frozen at commit
-                        patch applied (merge in ``eco/`` (commit  SRAM wrappers        ``d19d600``
-                        commit ``e69c7f2``)  ``ab19fe5``)         (commit ``576c530``)
-Layout                  own run of the flow  the 1.1 layout and   own run of the flow  own run of the flow
-                                             nine cells by ECO
-Release run             r14, from commit     r12, from commit     r11, from commit     r10, from commit
-                        ``01f21a3``, clean   ``7ad4430``, clean   ``be64b19``, clean   ``385d770``, clean
-                        checkout, empty      checkout, empty      checkout, empty      checkout, empty
-                        build folder         build folder         build folder         build folder
-Outline                 die 281.880 x        the same             the same             the same
-                        187.920 um
-Sign-off                SIGNOFF PASS, 28     SIGNOFF PASS, 29     SIGNOFF PASS, 28     SIGNOFF PASS, 28
-                        checks passed, goals checks passed,       checks passed        checks passed
-                        among them           frozen and goals
-                                             among them
-Release bars            SIGNOFF PASS, 29     SIGNOFF PASS, 30     SIGNOFF PASS, 29     SIGNOFF PASS, 29
-                        checks passed        checks passed, on    checks passed        checks passed
-                                             r12's layout from
-                                             commit ``c46851a``
-Own checks              all passed, nothing  all passed, nothing  all passed, the idle all passed
-                        pending              pending              macro power pending
-======================= ==================== ==================== ==================== ====================
+======================= ==================== ==================== ==================== ==================== ====================
+Item                    1.4                  1.3                  1.2                  1.1                  1.0
+======================= ==================== ==================== ==================== ==================== ====================
+RTL                     1.3's, unchanged     1.1 with the ECO's   1.1 with the patch   1.0 with the gated   frozen at commit
+                                             patch applied (merge in ``eco/`` (commit  SRAM wrappers        ``d19d600``
+                                             commit ``e69c7f2``)  ``ab19fe5``)         (commit ``576c530``)
+Layout                  own run of the flow  own run of the flow  the 1.1 layout and   own run of the flow  own run of the flow
+                        at 833 ps                                 nine cells by ECO
+Release run             r18, from commit     r14, from commit     r12, from commit     r11, from commit     r10, from commit
+                        ``62eba79``, clean   ``01f21a3``, clean   ``7ad4430``, clean   ``be64b19``, clean   ``385d770``, clean
+                        checkout, empty      checkout, empty      checkout, empty      checkout, empty      checkout, empty
+                        build folder         build folder         build folder         build folder         build folder
+Outline                 the same             die 281.880 x        the same             the same             the same
+                                             187.920 um
+Sign-off                1.2 GHz: SIGNOFF     SIGNOFF PASS, 28     SIGNOFF PASS, 29     SIGNOFF PASS, 28     SIGNOFF PASS, 28
+                        PASS, 28 checks;     checks passed, goals checks passed,       checks passed        checks passed
+                        1.06 GHz: not        among them           frozen and goals
+                        ended                                     among them
+Release bars            not run              SIGNOFF PASS, 29     SIGNOFF PASS, 30     SIGNOFF PASS, 29     SIGNOFF PASS, 29
+                                             checks passed        checks passed, on    checks passed        checks passed
+                                                                  r12's layout from
+                                                                  commit ``c46851a``
+Own checks              all passed at both   all passed, nothing  all passed, nothing  all passed, the idle all passed
+                        grades               pending              pending              macro power pending
+======================= ==================== ==================== ==================== ==================== ====================
 
 2. Rebuilding a release
 =======================
@@ -55,7 +57,9 @@ further run of ``signoff run CONFIG -j 4 --release`` with its own
 ======= ===================== ============================ =====================================
 Release Commit                Commands                     Configuration and run
 ======= ===================== ============================ =====================================
-1.3     ``01f21a3``, or main  ``make signoff``,            ``signoff/ide_slice.toml``, run r14
+1.4     ``62eba79``, or main  ``make signoff``,            ``signoff/ide_slice_1200.toml`` and
+                              ``make handoff``             ``signoff/ide_slice.toml``, run r18
+1.3     ``01f21a3``           ``make signoff``,            ``signoff/ide_slice.toml``, run r14
                               ``make handoff``
 1.2     ``6b23bec`` (or       ``make signoff``,            ``signoff/ide_slice_eco.toml`` and
         ``c46851a``)          ``make handoff``             ``signoff/ide_slice.toml``, run r12
@@ -68,16 +72,36 @@ Release Commit                Commands                     Configuration and run
 
 The sign-off's lock check compares the locked files, the bench among
 them, with their locked copies, and since the merge the locked bench is
-that of release 1.2. On ``385d770``, ``be64b19`` and ``6b23bec``,
+that of release 1.2. Since release 1.4 the locked files also hold the
+limits of the 1.2 GHz grade, which the checkouts of the earlier releases
+lack, so their lock check passes only once the locked files are copied in
+as for a new checkout; a clone of ``01f21a3`` reports the one file missing
+otherwise. On ``385d770``, ``be64b19`` and ``6b23bec``,
 ``signoff lock`` reports 7 of 16 locked files changed, all of them in
 ``tb/``, so the lock check of a rebuild of release 1.0, 1.1 or 1.2 fails.
 On ``e69c7f2`` it passes. No other check of the three older commits has
 been run again since the merge.
 
-2.1 Release 1.3
+2.1 Release 1.4
 ---------------
 
-Main holds the merged sources and one sign-off configuration.
+Main holds release 1.4. ``make signoff`` runs the flow from ``rtl/`` into
+``build/ide_slice/`` at the 1.2 GHz grade's constraints, writes the views,
+GDS and hand-off folder with the reports of both grades, and then runs the
+whole sign-off command on ``signoff/ide_slice_1200.toml`` with the own
+checks at that grade (``make checks GRADE=1200``), and after it on
+``signoff/ide_slice.toml`` with the own checks at 1.06 GHz. ``make ci`` runs
+the lock, design, bench, coverage and mutant checks on the 1.06 GHz
+configuration, the flow through placement, and the early sign-off of both
+configurations. Run r18 built release 1.4 from commit ``62eba79``
+(section 3.3). The commits after it change documents, run records,
+excerpts and the recorded figures, which ``make`` does not read for the
+layout.
+
+2.2 Release 1.3
+---------------
+
+Release 1.3 is rebuilt from ``01f21a3``, with one sign-off configuration.
 ``make signoff`` runs the flow from ``rtl/`` into ``build/ide_slice/``,
 writes the views, GDS and hand-off folder, runs the whole sign-off command
 on ``signoff/ide_slice.toml`` and then the own checks (``make checks``).
@@ -86,12 +110,12 @@ same configuration, with the flow through placement. The flow's own ECO stage
 (``flow/eco.tcl``, ``make eco``, ``build/ide_slice/eco/``) repairs the last
 violations of the routed design, as in every release, and is no functional
 ECO. Since run r14 it also swaps the clock root buffer for its SLVT twin.
-Run r14 built release 1.3 from commit ``01f21a3`` (section 3.3). The
+Run r14 built release 1.3 from commit ``01f21a3`` (section 4.3). The
 commits after it change documents, run records, excerpts and the recorded
 figures, which ``make`` does not read for the layout. Run r13 built the same
 layout without the swap from commit ``b4303f6``.
 
-2.2 Release 1.2
+2.3 Release 1.2
 ---------------
 
 Release 1.2 is rebuilt from ``6b23bec``, the last commit of its work on
@@ -133,7 +157,7 @@ configuration, ``signoff run signoff/ide_slice_eco.toml -j 4 --release``.
 ``make ci`` there runs the lock, design and bench checks on the 1.1
 sources and the whole function set on the patched copy.
 
-2.3 Release 1.1
+2.4 Release 1.1
 ---------------
 
 Release 1.1 is rebuilt from ``be64b19``, the commit of its release run r11,
@@ -143,7 +167,7 @@ commit ``576c530``. At ``6b23bec`` and ``c46851a``, ``make final gds``
 also builds it unchanged beside the ECO, and the 1.1 layout that r12 built
 in this way from ``7ad4430`` equals r11's.
 
-2.4 Release 1.0
+2.5 Release 1.0
 ---------------
 
 Release 1.0 is rebuilt from ``385d770``, the commit of its release run
@@ -151,10 +175,150 @@ r10, with ``make signoff`` and ``make handoff`` into ``build/ide_slice/``,
 and its release bars run on ``signoff/ide_slice.toml``. Its RTL is frozen
 at commit ``d19d600``.
 
-3. Release 1.3
+3. Release 1.4
 ==============
 
 3.1 Changes
+-----------
+
+Release 1.4 lays out the RTL of release 1.3 again, to the constraints of a
+speed grade with the core clock at 1.2 GHz, and signs the one layout off at
+that grade and at the specification's 1.06 GHz. The table lists what
+changed from release 1.3 and what it gained.
+
+================================== ==========================================================
+Change                             Effect
+================================== ==========================================================
+Constraints of two grades          ``constraints/ide_slice_func.sdc`` (943 ps) and
+                                   ``ide_slice_1200_func.sdc`` (833 ps, budgets 336 and
+                                   451 ps) set the period and budgets and share
+                                   ``ide_slice_func_common.sdc``; the layout is built to the
+                                   faster one
+Sign-off configurations            ``signoff/ide_slice_1200.toml`` with the grade's locked
+                                   limits, design file, modes and goals beside
+                                   ``signoff/ide_slice.toml``; what both share stands in
+                                   ``signoff/ide_slice.common.toml``
+Wires before constraints           every stage with a tree loads its estimated, routed or
+                                   extracted wires into a mode before reading its
+                                   constraints, so its repairs count port budgets from the
+                                   register that sign-off picks
+SLVT clock gates from a trial tree the 163 gates whose enables miss the setup margin on a
+                                   trial tree take SLVT cells before the real tree, which
+                                   balances them (trials T18 and T22)
+ECO threshold swaps                cells of the last paths under the ECO margin take their
+                                   SLVT twins (47 on r17)
+Strong macro gates                 the key table and tracker gates take ICGx8DC SLVT on
+                                   the routed design: macro clock pins at most 58.2 ps of
+                                   slew at SS (finding J1)
+Register skew trim                 the latest registers' clock cells are made faster and
+                                   the earliest gates slower on the routed design: skew
+                                   from 52.7 to 47.6 ps at SS
+Hand-off by grade                  routed timing reports with their constraints, and power
+                                   reports, for each grade; one set of views for both
+================================== ==========================================================
+
+The trials behind each change are in the run record of r16, and r14's
+layout timed at 833 ps, with the plan, in the run record of r15. The RTL,
+the bench, the abstract and the pin order are release 1.3's.
+
+3.2 Targets
+-----------
+
+Every target of the specification and every bar of release 1.3 stands at
+1.06 GHz, and the 1.2 GHz grade keeps them with its own clock, budgets and
+macro power. The table gives the figures of r17, the release run, at both
+grades beside r14.
+
+================================ ================ ============ ============ ============ ================
+Figure                           Target           r14,         r18,         r18,         Measured by
+                                                  1.06 GHz     1.06 GHz     1.2 GHz
+================================ ================ ============ ============ ============ ================
+Setup at SS                      +42 ps at 1.06,  +81.1 ps     +57.6 ps,    +3.8 ps      sign-off
+                                 not negative                  routed
+                                 at 1.2 GHz                    report
+Hold at FF                       not negative     +3.5 ps      +4.8 ps,     +3.7 ps      sign-off
+                                                               routed
+                                                               report
+``clk`` latency at SS            at most 360 ps   351.8 ps     355.1 ps     355.1 ps     own check
+``clk`` skew at SS               at most 51.6 ps  49.1 ps      47.6 ps      47.6 ps      own check
+Hold repair cells                at most 1,200    788          1,197        1,197        own check
+Power on the workload            at most 76.2 mW  72.593 mW    73.9 mW,     82.877 mW    sign-off goal
+                                 and 86.3 mW                   own check
+Cell area                        at most          17,592.8     17,722.6     17,722.6     sign-off goal
+                                 18,472 um2       um2          um2          um2
+Synthesized cells                at most 100,000  91,501       92,314       92,314       sign-off goal
+SLVT share                       at most 25%      5.39%        9.00%        9.00%        own check
+Idle standard-cell ratio         12%              10.37%       11.78%       11.06%       own power check
+Quarter-load standard-cell ratio 40%              36.77%       37.86%       37.24%       own power check
+Static IR drop, VDD and VSS      2.4%             0.97%,       not run      1.13%,       sign-off
+                                                  1.04%                     1.15%
+Mutants                          27 of 30, 17 of  27 of 30,    not run      27 of 30,    sign-off goals
+                                 20               17 of 20                  17 of 20
+Coverage                         99.5%, 96.65%    99.5%,       not run      99.51%,      sign-off goals
+                                                  96.7%                     96.65%
+================================ ================ ============ ============ ============ ================
+
+3.3 Release run
+---------------
+
+The release run r18 was made in a fresh clone of commit ``62eba79`` with an
+empty build folder. ``make handoff`` built the layout and the hand-off of
+both grades first, and ``make signoff`` then ran the two sign-offs one
+after the other, each followed by the own checks of its grade. The first
+release run r17, on commits ``4b9aa59`` and ``f4b5726``, had stopped in the
+1.2 GHz sign-off's electrical check on the slew of the scan enable tree,
+which the ECO stage of ``62eba79`` repairs (run record of r17).
+
++-------------------------------+---------------------------------------+----------------+
+| Command                       | Result                                | Time           |
++===============================+=======================================+================+
+| r18: ``make handoff gds       | synthesis to GDS, views, timing and   | 33 min         |
+| check-power-sources           | power reports of both grades          |                |
+| check-pin-order``             |                                       |                |
++-------------------------------+---------------------------------------+----------------+
+| r18: ``make signoff`` with    | 1.2 GHz: SIGNOFF PASS, 28 checks, the | 90 min and own |
+| ``SIGNOFF_RECORD`` set to     | goals among them; own checks passed;  | checks         |
+| ``--record``                  | figures recorded. 1.06 GHz: started,  |                |
+|                               | not ended in the session              |                |
++-------------------------------+---------------------------------------+----------------+
+| r17: ``make signoff``         | 1.2 GHz: stopped after electrical     | 38 min         |
+|                               | failed on 28 pins of the scan enable  |                |
+|                               | tree                                  |                |
++-------------------------------+---------------------------------------+----------------+
+
+The own checks at 1.06 GHz passed with ``make checks GRADE=1060`` in the
+main build folder on the same layout. CI (``.ci/run`` in a clean clone with
+an empty home) passed on commit ``f4b5726`` in 18 minutes. The commits after
+it change the ECO stage, which CI does not run, and documents.
+
+3.4 Open in 1.4
+---------------
+
+- Setup at 833 ps is met by 3.8 ps at SS in sign-off, after threshold
+  swaps in the ECO stage on its last paths, and the flow's
+  results move by tens of ps between small changes of the tree stage (run
+  record of r16).
+- The layout holds 1,197 hold repair cells against the bound of 1,200, all
+  needed by a mode and corner, and the idle ratio at 1.06 GHz is 11.78%
+  against 12%.
+- Hold inside the block is met by 3.7 ps at FF in sign-off. A top that
+  times the block flat may read it lower, and no such run was made.
+- The macro clock pins were read at SS only; TT was not read.
+- The 1.06 GHz sign-off of r18 did not end in its session, so the
+  1.06 GHz grade is not signed off yet, and the release bars were not run
+  at either grade. Both may run on the kept build folder.
+- The scan enable tree is kept from the repairs only from the tree stage
+  on. The ECO stage mends the slew of the weak cells that earlier repairs
+  put into it, but the tree is not kept whole from the stitch on (run
+  record of r17).
+- The items open in 1.3 (section 4.4) stay open, but for the flow's order
+  of wires and constraints and finding J1, which release 1.4 closes.
+
+
+4. Release 1.3
+==============
+
+4.1 Changes
 -----------
 
 Release 1.3 builds the block again from RTL. The table lists what changed
@@ -195,7 +359,7 @@ The masks of ``aes_tx_ready`` and ``fab_awready``, which finding H7 found
 to change nothing at a port or macro, were kept, so that every unit's accept
 equals its port's handshake (IDE slice design specification, section 6.5).
 
-3.2 Targets
+4.2 Targets
 -----------
 
 Every target of the specification and every bar of release 1.2 stands, and
@@ -230,7 +394,7 @@ shortened them without raising skew past its bound. The SLVT root buffer of
 r14, common to every register, meets the bound with 8.2 ps to spare, and the
 pending list is empty.
 
-3.3 Release run
+4.3 Release run
 ---------------
 
 The release run r14 was made in a fresh clone of commit ``01f21a3`` with an
@@ -269,7 +433,7 @@ CI (``.ci/run`` in a clean clone with an empty home) passed on commit
 sign-off run of r14. The commits after it change documents, run records,
 excerpts and the recorded figures, which CI does not read.
 
-3.4 Open in 1.3
+4.4 Open in 1.3
 ---------------
 
 - The flow's stages read the constraints before their parasitics, so
@@ -294,13 +458,13 @@ excerpts and the recorded figures, which CI does not read.
   setup repair at detailed placement can resize its buffers (seen in T14).
 - The kept input port buffers and the setup repair behind the inputs raised
   idle combinational power by 0.182 mW (run record of r13, section 6).
-- The items open in 1.2 (section 4.4) stay open, but for the setup margin
+- The items open in 1.2 (section 5.4) stay open, but for the setup margin
   at SS and the unneeded hold cells, which release 1.3 closes.
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
-4.1 Changes
+5.1 Changes
 -----------
 
 Release 1.2 is built as an ECO, as the table lists.
@@ -334,14 +498,14 @@ the layout script on the 1.1 database. The final views, GDS, timing and
 power reports of the ECO's layout were then written by the 1.1 targets in
 ``build/ide_slice_eco/``. ``make handoff`` gave these as the release views,
 and ``make signoff`` signed off both layouts and ran the own checks on the
-ECO's (section 2.2).
+ECO's (section 2.3).
 
 The merge of release 1.3 took the ECO out of main's build. Its patches now
 stand applied in ``rtl/`` and ``tb/``, ``eco/`` and
 ``signoff/ide_slice_eco.toml`` were removed, and main builds one layout
 from the patched RTL.
 
-4.2 Targets
+5.2 Targets
 -----------
 
 Every target of the specification stands on the ECO's layout, and the ECO
@@ -375,7 +539,7 @@ address register gate. Hold, power and the ratios stay where r11 left them.
 The frozen check finds the ports, pins, pin order, outline, clock tree and
 placement of the 1.1 layout unchanged.
 
-4.3 Release run
+5.3 Release run
 ---------------
 
 The release run was made in a fresh clone of commit ``7ad4430`` with an
@@ -415,7 +579,7 @@ clean clone with an empty home) passed on commit ``54757e6`` in 20 minutes.
 The commits after it, up to ``6b23bec``, change the reading aid's print
 loop and the r12 record, which CI does not run.
 
-4.4 Open in 1.2
+5.4 Open in 1.2
 ---------------
 
 - Setup at SS in sign-off fell from +42.0 to +17.5 ps, on the path through
@@ -433,17 +597,17 @@ loop and the r12 record, which CI does not run.
   ignored, and a core register write cut by ``rst_n`` may take effect even
   where it ends with ``apb_pslverr`` (findings H1 and H2). The RTL is
   unchanged there.
-- The mutant survivors of section 6.3 are the same on the patched RTL as
+- The mutant survivors of section 7.3 are the same on the patched RTL as
   on 1.1.
 - 6 of the 75,295 compare points of the sign-off's rtl check, in the GHASH
   multiplier, rest on random simulation and not on proof (7 in r11).
-- The items open in 1.1 (section 5.4) and 1.0 (section 6.3) stay open, but
+- The items open in 1.1 (section 6.4) and 1.0 (section 7.3) stay open, but
   for the idle macro target, which was withdrawn.
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
-5.1 Changes
+6.1 Changes
 -----------
 
 The table lists what changed from release 1.0 and what it gained.
@@ -469,7 +633,7 @@ The table lists what changed from release 1.0 and what it gained.
 |                                    | the worst paths of each macro group                        |
 +------------------------------------+------------------------------------------------------------+
 
-5.2 Targets
+6.2 Targets
 -----------
 
 The table gives the targets of release 1.1 with the figures of r11 beside
@@ -491,7 +655,7 @@ and the gates left no clock or switching power. No clock or enable can
 lower leakage, and the kit has no power switch cell and the macros no sleep
 pin, so the item stands in ``signoff/pending`` with its figure.
 
-5.3 Release run
+6.3 Release run
 ---------------
 
 The release run was made in a fresh clone of commit ``be64b19`` with an
@@ -521,12 +685,12 @@ again on the r11 layout from the release commit and gave the same result
 lines. The run record is r11 (run table and record in ``runs/``), and its
 figures are recorded in ``runs/signoff.csv``.
 
-5.4 Open in 1.1
+6.4 Open in 1.1
 ---------------
 
 - The idle macro power target (0.5 mW) was missed at 1.418 mW, the macros'
   Liberty leakage, and stood in ``signoff/pending``. Release 1.2 withdrew
-  it (section 4.2).
+  it (section 5.2).
 - By the hold cell check's rule, 2,091 of the 2,897 hold cells of r11 are
   needed by no mode and corner on the routed parasitics. The rule leaves
   out the change of load and slew that taking them out would bring. No run
@@ -537,11 +701,11 @@ figures are recorded in ``runs/signoff.csv``.
   Sign-off read a latency of 0.424 ns and a skew of 50.1 ps at SS in r11.
   The ECO of r12 left the tree unchanged, and r12's routed timing report
   gives 423.4 ps and 51.6 ps (``clk``, SS).
-- The items open in 1.0 (section 6.3) stay open, but the worst setup path
+- The items open in 1.0 (section 7.3) stay open, but the worst setup path
   no longer starts at an SRAM, and global routing leaves 396 tracks of
   overflow, which the detailed router clears.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 of ``ide_slice`` is the frozen RTL laid out on the 3:2 die and
@@ -565,7 +729,7 @@ Release bars            SIGNOFF PASS, 29 checks passed, the record check
 Own checks              all passed
 ======================= ======================================================
 
-6.1 Release run
+7.1 Release run
 ---------------
 
 The release run was made in a fresh clone of commit ``385d770`` with the
@@ -592,7 +756,7 @@ recorded in ``runs/signoff.csv``, and the check lines, own checks, timing
 summaries and power tables are committed in ``runs/`` as excerpts of the
 run.
 
-6.2 Closed in 1.0
+7.2 Closed in 1.0
 -----------------
 
 Every target of the specification is met on r10. The table gives the main
@@ -612,7 +776,7 @@ Idle and quarter-load ratios     10.42% and 37.60% (limits 12% and 40%)
 SLVT share, gated flops          5.03%, 98.92%
 ================================ ============================================
 
-6.3 Open in 1.0
+7.3 Open in 1.0
 ---------------
 
 Nothing was on the pending list. The items below were known and stayed open.
@@ -637,7 +801,7 @@ Nothing was on the pending list. The items below were known and stayed open.
   Throughput stays at 100% (r12, sign-off goals).
 - No mirrored or rotated placement of the block was built or checked.
 
-7. Hand-off folder
+8. Hand-off folder
 ==================
 
 ``make handoff`` writes ``build/ide_slice/handoff/``, the views of the

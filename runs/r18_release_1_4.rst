@@ -12,7 +12,7 @@ T25 (run record of r16) and signed off twice: by
 the scan enable tree, which the ECO stage of ``62eba79`` repairs.
 
 ``make handoff gds check-power-sources check-pin-order THREADS=4`` built the
-layout, the views and the hand-off of both grades in 26 minutes, and the
+layout, the views and the hand-off of both grades in 33 minutes, and the
 pin order and bump feed points equal the committed ones. ``make signoff
 SIGNOFF_RECORD=--record THREADS=4`` then ran the sign-off command on each
 configuration, one after the other, each followed by the own checks of its
@@ -23,11 +23,38 @@ commit's flow (the final DEF is byte-identical), and its LEF is release
 1. Sign-off
 ===========
 
-The sign-off command's results stand here once its runs end. When this
-record was first written the 1.2 GHz run had started, and the electrical
-check alone (``signoff run signoff/ide_slice_1200.toml --only electrical``,
-with its own output folder) had passed 13 of 13 items on the same layout
-in the main build folder.
+The sign-off command on ``signoff/ide_slice_1200.toml`` ended **SIGNOFF
+PASS** after 90 minutes, with 28 checks passed and frozen, antenna,
+rebuilt, levels, faults and record not applicable (the record check wrote
+the grade's 19 figures to ``runs/signoff.csv``). All ten goals passed. The
+own checks at 1.2 GHz that ``make signoff`` ran after it all passed
+(``runs/checks_r18_excerpt.txt``). The table gives the sign-off's main
+figures.
+
+============================== =================== ==================
+Figure                         Sign-off, 1.2 GHz   Bound
+============================== =================== ==================
+Setup at SS                    +3.8 ps             not negative
+Hold at FF, at SS              +3.7 ps, +4.7 ps    not negative
+Power on the workload          82.877 mW           at most 86.3 mW
+Cell area                      17,722.6 um2        at most 18,472 um2
+Synthesized cells              92,314              at most 100,000
+Static IR drop, VDD and VSS    1.13%, 1.15%        at most 2.4%
+DRC                            0 on 111 windows    none
+Mutants                        27 of 30, 17 of 20  90% and 85%
+Coverage                       99.51%, 96.65%      99.5% and 96.65%
+Throughput                     100%                100%
+Register latency and skew      356.6 ps, 39.8 ps   as the own check
+(sign-off's own figures)
+============================== =================== ==================
+
+The sign-off on ``signoff/ide_slice.toml`` at 1.06 GHz started after the own
+checks and had passed lock, size, structure, design, placement, grid and
+equiv when the session closed, so it did not end and the 1.06 GHz grade is
+not signed off by r18. The own checks at 1.06 GHz all passed in the main
+build folder on the same layout (its final DEF is byte-identical), and the
+routed report of r18 gives +57.6 ps of setup at SS there. The release bars
+were not run.
 
 2. Timing
 =========
@@ -138,7 +165,7 @@ ratio is 0.22 points under its limit, the tightest margin of the release.
 5. Not run or not checked
 =========================
 
-- The release bars (``signoff run --release``) were not run in this
-  session.
+- The 1.06 GHz sign-off did not end in this session, and the release bars
+  (``signoff run --release``) were not run at either grade.
 - TT slews at the macro clock pins were not read.
 - No flat timing of a top with this block was made.
