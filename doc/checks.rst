@@ -279,7 +279,37 @@ and on a copy of it without the latency line.
 4. Results
 ==========
 
-4.1 Release 1.3
+4.1 Release 1.4
+---------------
+
+The figures below come from the own checks of the r18 layout. At 1.2 GHz
+they ran in its release run (``make signoff`` on commit ``62eba79``, after
+the 1.2 GHz sign-off). At 1.06 GHz they ran with ``make checks GRADE=1060``
+in the main build folder on the same layout, whose final DEF is
+byte-identical to r18's, because r18's 1.06 GHz sign-off had not ended when
+its session closed. The table gives them.
+
+===================== ======================================== ======================================== =======
+Check                 1.06 GHz                                 1.2 GHz                                  Result
+===================== ======================================== ======================================== =======
+Vt mix                SLVT 9.00% of 106,355 cells              the same                                 pass
+Clock gating          98.90% of 24,374 flops                   the same                                 pass
+Scan shift            16 chains of 1,522 and 1,523 flops       the same                                 pass
+Four-state outputs    12 outputs known, RTL and netlist        the same                                 pass
+SRAM enables          none in idle, addressed banks only       the same                                 pass
+Idle power            2.737 of 23.240 mW, 11.78%               2.902 of 26.247 mW, 11.06%               pass
+Quarter-load power    8.799 of 23.240 mW, 37.86%               9.775 of 26.247 mW, 37.24%               pass
+Macros, quarter load  3.181 mW (limit 6 mW)                    3.411 mW (limit 6 mW)                    pass
+Macros, idle          1.418 mW, the views' leakage alone       the same                                 pass
+Macro clock gates     10 cases, 0 differing cycles             the same                                 pass
+Hold repair cells     1,197 (limit 1,200), all needed          the same                                 pass
+Clock budget, SS      latency 355.1 ps, skew 47.6 ps           the same                                 pass
+===================== ======================================== ======================================== =======
+
+``signoff/pending`` is empty. The hold cell count leaves 3 cells to the
+bound, and the idle ratio at 1.06 GHz 0.22 points to its limit.
+
+4.2 Release 1.3
 ---------------
 
 The figures below come from the own checks of the r14 layout in its release
@@ -315,7 +345,7 @@ timer's earliest and latest arrival over the clock's sinks, so its span is
 wider than the spread of the registers' midpoints that the clock budget
 check bounds.
 
-4.2 Release 1.2
+4.3 Release 1.2
 ---------------
 
 The figures below come from the own checks of the ECO's layout in the
@@ -348,7 +378,7 @@ Hold repair cells     2,897, as in the 1.1 layout                           pass
 figures are those of the 1.1 layout of r11 but for the nine new cells,
 0.1 ps of clock arrival and 0.001 mW of power.
 
-4.3 Release 1.1
+4.4 Release 1.1
 ---------------
 
 The figures below come from ``make checks`` in the release run r11, on its
@@ -383,7 +413,7 @@ The row above gives the idle macro check of release 1.2, run with
 internal and switching power and 1.418 mW in all, equal to the leakage of the
 eleven views. Every other power line was the same as in the release run.
 
-4.4 Release 1.0
+4.5 Release 1.0
 ---------------
 
 The figures below come from ``make checks`` in the release run r10, on its

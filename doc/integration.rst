@@ -257,12 +257,13 @@ Power and ground come from the bump array over the block at a 48 um pitch,
 VDD and VSS in a checkerboard, each bump on a 16 um pad on M9 (*IDE slice
 pin order*, section 2, gives the centres). M8 and M9 carry power only. The
 specification holds the static drop at 1.25 times full-load power to 3% per
-rail, which sign-off checks as 2.4% at full load. The sign-off run of r14
-gives 0.97% (6.14 mV) on VDD and 1.04% (6.55 mV) on VSS at full load with
-ideal supplies at the bumps. Scaled to 1.25 times full load that is 1.21%
-and 1.30%, which leaves 1.79% on VDD and 1.70% on VSS of the 3% to the
-top's own drop, since the drops add. Release 1.1 (r11) gave 0.95% and 0.99%,
-and release 1.0 (r10) 1.27% and 1.37% at its higher power.
+rail, which sign-off checks as 2.4% at full load. The 1.2 GHz sign-off of
+r18 gives 1.13% (7.11 mV) on VDD and 1.15% (7.22 mV) on VSS at its
+full-load power of 82.9 mW, with ideal supplies at the bumps. Scaled to
+1.25 times full load that is 1.41% and 1.43%, which leaves 1.59% on VDD and
+1.57% on VSS of the 3% to the top's own drop, since the drops add. At
+1.06 GHz the full-load power is lower, so the drop is too; release 1.3
+(r14) gave 0.97% and 1.04% there.
 
 7. Power by workload
 ====================
