@@ -41,21 +41,21 @@ Hold WNS (ps)                  +10.1      +4.8       +10.1      +4.8
 Each endpoint was counted once, in the class of its worst path. The table
 gives the classes at ``func`` SS.
 
-=========================================== ========= ======== ========== ============
-Class                                        Endpoints Failing  Below +20  Worst (ps)
-=========================================== ========= ======== ========== ============
-Window compare, out of the window banks      4         4        4          -31.3
-Other register to register                   43,716    59       181        -27.9
-GHASH multiplier array                       5,980     48       122        -21.1
-Inputs ``pcie_*``                            240       0        3          +10.9
-Inputs ``aes_tx_*`` (ready)                  150       0        0          +20.3
-Inputs ``fab_*``                             60        0        0          +41.0
-Fabric outputs                               204       0        0          +44.9
-AES return, inputs ``aes_rx_*``              132       0        0          +59.4
-Into the window, key and hold banks          1,632     0        0          +92.8
-Tracker, into the macro                      70        0        0          +170.0
-``pclk`` crossings, bounded                  94        0        0          +524.2
-=========================================== ========= ======== ========== ============
+======================================= ========= ======= ========= ==========
+Class Endpoints Failing                 Below     +20     Worst     (ps)
+======================================= ========= ======= ========= ==========
+Window compare, out of the window banks 4         4       4         -31.3
+Other register to register              43,716    59      181       -27.9
+GHASH multiplier array                  5,980     48      122       -21.1
+Inputs ``pcie_*``                       240       0       3         +10.9
+Inputs ``aes_tx_*`` (ready)             150       0       0         +20.3
+Inputs ``fab_*``                        60        0       0         +41.0
+Fabric outputs                          204       0       0         +44.9
+AES return, inputs ``aes_rx_*``         132       0       0         +59.4
+Into the window, key and hold banks     1,632     0       0         +92.8
+Tracker, into the macro                 70        0       0         +170.0
+``pclk`` crossings, bounded             94        0       0         +524.2
+======================================= ========= ======= ========= ==========
 
 The 59 other register endpoints lie in the verdict unit (3), the release
 selection (4, and 6 clock gate enables), the hold buffer (27, and 6 gate
