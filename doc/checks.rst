@@ -286,8 +286,8 @@ The figures below come from the own checks of the r18 layout. At 1.2 GHz
 they ran in its release run (``make signoff`` on commit ``62eba79``, after
 the 1.2 GHz sign-off). At 1.06 GHz they ran with ``make checks GRADE=1060``
 in the main build folder on the same layout, whose final DEF is
-byte-identical to r18's, because r18's 1.06 GHz sign-off had not ended when
-its session closed. The table gives them.
+byte-identical to r18's, because r18's own run of them, after its 1.06 GHz
+sign-off, had not ended when its session closed. The table gives them.
 
 ===================== ======================================== ======================================== =======
 Check                 1.06 GHz                                 1.2 GHz                                  Result

@@ -262,9 +262,8 @@ r18 gives 1.13% (7.11 mV) on VDD and 1.15% (7.22 mV) on VSS at its
 full-load power of 82.9 mW, with ideal supplies at the bumps. Scaled to
 1.25 times full load that is 1.41% and 1.43%, which leaves 1.59% on VDD and
 1.57% on VSS of the 3% to the top's own drop, since the drops add. The
-drop at 1.06 GHz, whose full-load power is lower, was not read on r18,
-since its sign-off did not end; release 1.3 (r14) gave 0.97% and 1.04%
-there.
+1.06 GHz sign-off of r18 gives 1.00% and 1.02% at 73.5 mW, against 0.97%
+and 1.04% in release 1.3 (r14).
 
 7. Power by workload
 ====================

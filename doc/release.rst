@@ -31,10 +31,10 @@ Release run             r18, from commit     r14, from commit     r12, from comm
                         build folder         build folder         build folder         build folder         build folder
 Outline                 the same             die 281.880 x        the same             the same             the same
                                              187.920 um
-Sign-off                1.2 GHz: SIGNOFF     SIGNOFF PASS, 28     SIGNOFF PASS, 29     SIGNOFF PASS, 28     SIGNOFF PASS, 28
-                        PASS, 28 checks;     checks passed, goals checks passed,       checks passed        checks passed
-                        1.06 GHz: not        among them           frozen and goals
-                        ended                                     among them
+Sign-off                SIGNOFF PASS at      SIGNOFF PASS, 28     SIGNOFF PASS, 29     SIGNOFF PASS, 28     SIGNOFF PASS, 28
+                        both grades, 28      checks passed, goals checks passed,       checks passed        checks passed
+                        checks each, goals   among them           frozen and goals
+                        among them                                among them
 Release bars            not run              SIGNOFF PASS, 29     SIGNOFF PASS, 30     SIGNOFF PASS, 29     SIGNOFF PASS, 29
                                              checks passed        checks passed, on    checks passed        checks passed
                                                                   r12's layout from
@@ -233,29 +233,27 @@ grades beside r14.
 Figure                           Target           r14,         r18,         r18,         Measured by
                                                   1.06 GHz     1.06 GHz     1.2 GHz
 ================================ ================ ============ ============ ============ ================
-Setup at SS                      +42 ps at 1.06,  +81.1 ps     +57.6 ps,    +3.8 ps      sign-off
-                                 not negative                  routed
-                                 at 1.2 GHz                    report
-Hold at FF                       not negative     +3.5 ps      +4.8 ps,     +3.7 ps      sign-off
-                                                               routed
-                                                               report
+Setup at SS                      +42 ps at 1.06,  +81.1 ps     +54.8 ps     +3.8 ps      sign-off
+                                 not negative
+                                 at 1.2 GHz
+Hold at FF                       not negative     +3.5 ps      +3.7 ps      +3.7 ps      sign-off
 ``clk`` latency at SS            at most 360 ps   351.8 ps     355.1 ps     355.1 ps     own check
 ``clk`` skew at SS               at most 51.6 ps  49.1 ps      47.6 ps      47.6 ps      own check
 Hold repair cells                at most 1,200    788          1,197        1,197        own check
-Power on the workload            at most 76.2 mW  72.593 mW    73.9 mW,     82.877 mW    sign-off goal
-                                 and 86.3 mW                   own check
+Power on the workload            at most 76.2 mW  72.593 mW    73.471 mW    82.877 mW    sign-off goal
+                                 and 86.3 mW
 Cell area                        at most          17,592.8     17,722.6     17,722.6     sign-off goal
                                  18,472 um2       um2          um2          um2
 Synthesized cells                at most 100,000  91,501       92,314       92,314       sign-off goal
 SLVT share                       at most 25%      5.39%        9.00%        9.00%        own check
 Idle standard-cell ratio         12%              10.37%       11.78%       11.06%       own power check
 Quarter-load standard-cell ratio 40%              36.77%       37.86%       37.24%       own power check
-Static IR drop, VDD and VSS      2.4%             0.97%,       not run      1.13%,       sign-off
-                                                  1.04%                     1.15%
-Mutants                          27 of 30, 17 of  27 of 30,    not run      27 of 30,    sign-off goals
-                                 20               17 of 20                  17 of 20
-Coverage                         99.5%, 96.65%    99.5%,       not run      99.51%,      sign-off goals
-                                                  96.7%                     96.65%
+Static IR drop, VDD and VSS      2.4%             0.97%,       1.00%,       1.13%,       sign-off
+                                                  1.04%        1.02%        1.15%
+Mutants                          27 of 30, 17 of  27 of 30,    27 of 30,    27 of 30,    sign-off goals
+                                 20               17 of 20     17 of 20     17 of 20
+Coverage                         99.5%, 96.65%    99.5%,       99.51%,      99.51%,      sign-off goals
+                                                  96.7%        96.65%       96.65%
 ================================ ================ ============ ============ ============ ================
 
 3.3 Release run
@@ -276,10 +274,11 @@ which the ECO stage of ``62eba79`` repairs (run record of r17).
 | check-power-sources           | power reports of both grades          |                |
 | check-pin-order``             |                                       |                |
 +-------------------------------+---------------------------------------+----------------+
-| r18: ``make signoff`` with    | 1.2 GHz: SIGNOFF PASS, 28 checks, the | 90 min and own |
-| ``SIGNOFF_RECORD`` set to     | goals among them; own checks passed;  | checks         |
-| ``--record``                  | figures recorded. 1.06 GHz: started,  |                |
-|                               | not ended in the session              |                |
+| r18: ``make signoff`` with    | 1.2 GHz: SIGNOFF PASS, 28 checks, the | 76 and 77 min, |
+| ``SIGNOFF_RECORD`` set to     | goals among them; own checks passed.  | with the own   |
+| ``--record``                  | 1.06 GHz: SIGNOFF PASS, 28 checks,    | checks between |
+|                               | the goals among them. Figures         |                |
+|                               | recorded                              |                |
 +-------------------------------+---------------------------------------+----------------+
 | r17: ``make signoff``         | 1.2 GHz: stopped after electrical     | 38 min         |
 |                               | failed on 28 pins of the scan enable  |                |
@@ -287,7 +286,8 @@ which the ECO stage of ``62eba79`` repairs (run record of r17).
 +-------------------------------+---------------------------------------+----------------+
 
 The own checks at 1.06 GHz passed with ``make checks GRADE=1060`` in the
-main build folder on the same layout. CI (``.ci/run`` in a clean clone with
+main build folder on the same layout, and r18's own run of them had not
+ended when its session closed. CI (``.ci/run`` in a clean clone with
 an empty home) passed on commit ``f4b5726`` in 18 minutes. The commits after
 it change the ECO stage, which CI does not run, and documents.
 
@@ -304,9 +304,8 @@ it change the ECO stage, which CI does not run, and documents.
 - Hold inside the block is met by 3.7 ps at FF in sign-off. A top that
   times the block flat may read it lower, and no such run was made.
 - The macro clock pins were read at SS only; TT was not read.
-- The 1.06 GHz sign-off of r18 did not end in its session, so the
-  1.06 GHz grade is not signed off yet, and the release bars were not run
-  at either grade. Both may run on the kept build folder.
+- The release bars were not run at either grade. They may run on r18's
+  kept build folder.
 - The scan enable tree is kept from the repairs only from the tree stage
   on. The ECO stage mends the slew of the weak cells that earlier repairs
   put into it, but the tree is not kept whole from the stitch on (run

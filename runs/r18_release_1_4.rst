@@ -24,37 +24,38 @@ commit's flow (the final DEF is byte-identical), and its LEF is release
 ===========
 
 The sign-off command on ``signoff/ide_slice_1200.toml`` ended **SIGNOFF
-PASS** after 90 minutes, with 28 checks passed and frozen, antenna,
-rebuilt, levels, faults and record not applicable (the record check wrote
-the grade's 19 figures to ``runs/signoff.csv``). All ten goals passed. The
-own checks at 1.2 GHz that ``make signoff`` ran after it all passed
+PASS** after 76 minutes, and the one on ``signoff/ide_slice.toml``, run
+after the 1.2 GHz own checks, ended **SIGNOFF PASS** after 77 minutes. Each
+passed 28 checks, with frozen, antenna, rebuilt, levels, faults and record
+not applicable (the record check wrote each configuration's 19 figures to
+``runs/signoff.csv``), and each passed all its goals. The own checks at
+1.2 GHz that ``make signoff`` ran after the first sign-off all passed
 (``runs/checks_r18_excerpt.txt``). The table gives the sign-off's main
-figures.
+figures at both grades.
 
-============================== =================== ==================
-Figure                         Sign-off, 1.2 GHz   Bound
-============================== =================== ==================
-Setup at SS                    +3.8 ps             not negative
-Hold at FF, at SS              +3.7 ps, +4.7 ps    not negative
-Power on the workload          82.877 mW           at most 86.3 mW
-Cell area                      17,722.6 um2        at most 18,472 um2
-Synthesized cells              92,314              at most 100,000
-Static IR drop, VDD and VSS    1.13%, 1.15%        at most 2.4%
-DRC                            0 on 111 windows    none
-Mutants                        27 of 30, 17 of 20  90% and 85%
-Coverage                       99.51%, 96.65%      99.5% and 96.65%
-Throughput                     100%                100%
-Register latency and skew      356.6 ps, 39.8 ps   as the own check
+============================== =================== =================== ==================
+Figure                         Sign-off, 1.06 GHz  Sign-off, 1.2 GHz   Bound
+============================== =================== =================== ==================
+Setup at SS                    +54.8 ps            +3.8 ps             +42 ps; not
+                                                                       negative
+Hold at FF, at SS              +3.7 ps, +4.7 ps    +3.7 ps, +4.7 ps    not negative
+Power on the workload          73.471 mW           82.877 mW           76.2 mW; 86.3 mW
+Cell area                      17,722.6 um2        17,722.6 um2        at most 18,472 um2
+Synthesized cells              92,314              92,314              at most 100,000
+Static IR drop, VDD and VSS    1.00%, 1.02%        1.13%, 1.15%        at most 2.4%
+DRC                            0 on 111 windows    0 on 111 windows    none
+Mutants                        27 of 30, 17 of 20  27 of 30, 17 of 20  90% and 85%
+Coverage                       99.51%, 96.65%      99.51%, 96.65%      99.5% and 96.65%
+Throughput                     100%                100%                100%
+Register latency and skew      356.6 ps, 39.8 ps   356.6 ps, 39.8 ps   as the own check
 (sign-off's own figures)
-============================== =================== ==================
+============================== =================== =================== ==================
 
-The sign-off on ``signoff/ide_slice.toml`` at 1.06 GHz started after the own
-checks and had passed lock, size, structure, design, placement, grid and
-equiv when the session closed, so it did not end and the 1.06 GHz grade is
-not signed off by r18. The own checks at 1.06 GHz all passed in the main
-build folder on the same layout (its final DEF is byte-identical), and the
-routed report of r18 gives +57.6 ps of setup at SS there. The release bars
-were not run.
+The own checks at 1.06 GHz, which ``make signoff`` runs after the second
+sign-off, were still running when the session closed. They had all passed
+with ``make checks GRADE=1060`` in the main build folder on the same
+layout (its final DEF is byte-identical), and the excerpt gives those
+lines. The release bars were not run.
 
 2. Timing
 =========
@@ -165,7 +166,7 @@ ratio is 0.22 points under its limit, the tightest margin of the release.
 5. Not run or not checked
 =========================
 
-- The 1.06 GHz sign-off did not end in this session, and the release bars
-  (``signoff run --release``) were not run at either grade.
+- The release bars (``signoff run --release``) were not run at either
+  grade, and the own checks of r18 at 1.06 GHz did not end in its session.
 - TT slews at the macro clock pins were not read.
 - No flat timing of a top with this block was made.

@@ -5,19 +5,19 @@ ide_slice,bench_offered_beat_pct,25
 ide_slice,bench_power_from_ns,20028.2
 ide_slice,bench_power_to_ns,24208.2
 ide_slice,bench_throughput_pct,100
-ide_slice,cell_area_um2,17592.8
+ide_slice,cell_area_um2,17722.6
 ide_slice,core_area_um2,50960
 ide_slice,die_area_um2,52970.9
-ide_slice,excepted_endpoints,212
+ide_slice,excepted_endpoints,208
 ide_slice,exceptions,10
-ide_slice,hold_slack_ns,0.003475
+ide_slice,hold_slack_ns,0.0037
 ide_slice,max_delays_ns,0.943
 ide_slice,period_ns,0.943
-ide_slice,power_mw,72.5927
-ide_slice,setup_slack_ns,0.081055
-ide_slice,synth_cells,91501
+ide_slice,power_mw,73.4706
+ide_slice,setup_slack_ns,0.054815
+ide_slice,synth_cells,92314
 ide_slice,timed_endpoints,105304
-ide_slice,wire_length_um,1.12171e+06
+ide_slice,wire_length_um,1.09699e+06
 ide_slice_1200,bench_cycles,31221
 ide_slice_1200,bench_egress_stall_cycles,2664
 ide_slice_1200,bench_offered_beat_pct,25

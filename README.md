@@ -18,34 +18,33 @@ the same layout also serves a faster speed grade with the core clock at
 at the 1.2 GHz grade's constraints (833 ps, port budgets scaled with the
 period) and signed off at both grades, with the abstract, pins and pin
 order of release 1.3. Run r18 built it from commit `62eba79` in a clean
-clone with an empty build folder. Its sign-off at 1.2 GHz
-(`signoff/ide_slice_1200.toml`) ended **SIGNOFF PASS** with 28 checks, the
-grade's goals among them, and every own check at 1.2 GHz passed. The
-sign-off at 1.06 GHz (`signoff/ide_slice.toml`), which `make signoff` runs
-after it on the same build, had not ended when this session closed, so
-**the 1.06 GHz grade is not signed off yet**. The own checks at 1.06 GHz
-passed on the same layout in the main build folder, and the routed report
-gives +57.6 ps of setup there. The release bars were not run at either
-grade. The figures below are r18's and come from commit `62eba79`.
+clone with an empty build folder, and `make signoff` ran both sign-off
+configurations one after the other. At 1.2 GHz
+(`signoff/ide_slice_1200.toml`) it ended **SIGNOFF PASS** with 28 checks,
+and at 1.06 GHz (`signoff/ide_slice.toml`) **SIGNOFF PASS** with 28
+checks, each with its goals among them. Every own check at 1.2 GHz passed
+in the run, and every own check at 1.06 GHz passed on the same layout in
+the main build folder. The pending list is empty. The release bars
+(`signoff run --release`) were not run at either grade. The figures below
+are r18's and come from commit `62eba79`.
 
 ## Targets and results
 
 The table gives the targets against the results of r18 at each grade, with
 the check that gave each figure. Where a target is the same at both grades,
-one figure stands for both. At 1.06 GHz the sign-off figures wait for its
-run, and the table gives the routed report or the own check instead.
+one figure stands for both.
 
 | Target | Specification | 1.06 GHz (r18) | 1.2 GHz (r18) | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS | +42 ps at 943 ps; not negative at 833 ps | +57.6 ps (routed report) | +3.8 ps | sign-off at 1.2 GHz |
-| Hold, every mode and corner | no negative slack | +4.8 ps at FF (routed report) | +3.7 ps at FF, +4.7 ps at SS | sign-off at 1.2 GHz |
+| Core clock, setup at SS | +42 ps at 943 ps; not negative at 833 ps | +54.8 ps | +3.8 ps | sign-off |
+| Hold, every mode and corner | no negative slack | +3.7 ps at FF, +4.7 ps at SS | the same | sign-off |
 | `clk` register latency at SS | at most 360 ps | 355.1 ps | 355.1 ps | own clock budget check |
 | `clk` register skew at SS | at most 51.6 ps | 47.6 ps | 47.6 ps | own clock budget check |
 | Hold repair cells | at most 1,200 | 1,197, all needed by a mode and corner | the same | own hold cell check |
-| Cells | at most 100,000 synthesized | 92,314 synthesized, 106,242 routed | the same | sign-off goal at 1.2 GHz |
-| Cell area | at most 18,472 um2 | 17,722.6 um2 | the same | sign-off goal at 1.2 GHz |
-| Throughput | 100% | not yet signed off | 100% | sign-off goal |
-| Power on the workload | at most 76.2 mW; at most 86.3 mW | 73.9 mW (own power check) | 82.9 mW | sign-off goal at 1.2 GHz |
+| Cells | at most 100,000 synthesized | 92,314 synthesized, 106,242 routed | the same | sign-off goal |
+| Cell area | at most 18,472 um2 | 17,722.6 um2 | the same | sign-off goal |
+| Throughput | 100% | 100% | 100% | sign-off goal |
+| Power on the workload | at most 76.2 mW; at most 86.3 mW | 73.5 mW | 82.9 mW | sign-off goal |
 | Idle power | at most 12% of full load | 11.78% | 11.06% | own power check |
 | Quarter-load power | at most 40% of full load | 37.86% | 37.24% | own power check |
 | Macro Liberty power in idle | views' leakage alone | 1.418 mW | 1.418 mW | own power check |
@@ -53,10 +52,10 @@ run, and the table gives the routed report or the own check instead.
 | Flops behind clock gates | at least 95% | 98.90% | the same | own check |
 | Vt mix | SLVT at most 25% | 9.00% | the same | own check |
 | Macro clock pin slew at SS | tree's aim of 60 ps | 46.6 to 58.2 ps | the same | timing session on the layout |
-| Static IR drop | 2.4% at full load | not yet signed off | 1.13% VDD, 1.15% VSS | sign-off |
-| DRC | none | the same GDS | 0 on 111 drawn windows of 551 | sign-off at 1.2 GHz |
-| Mutants killed | no lower than 1.3's (27 of 30, 17 of 20) | not yet signed off | 90% (27 of 30), 85% (17 of 20) | sign-off goals |
-| Coverage | no lower than 1.3's (99.5%, 96.65%) | not yet signed off | 99.51% of lines, 96.65% of branches | sign-off goals |
+| Static IR drop | 2.4% at full load | 1.00% VDD, 1.02% VSS | 1.13% VDD, 1.15% VSS | sign-off |
+| DRC | none | 0 on 111 drawn windows of 551 | the same | sign-off |
+| Mutants killed | no lower than 1.3's (27 of 30, 17 of 20) | 90% (27 of 30), 85% (17 of 20) | the same | sign-off goals |
+| Coverage | no lower than 1.3's (99.5%, 96.65%) | 99.51% of lines, 96.65% of branches | the same | sign-off goals |
 | Die, pins and pin order | those of release 1.3 | 281.880 x 187.920 um, LEF equal to 1.3's, pin order check passed | the same | pin order check, LEF compared |
 
 The sign-off checks, the power of each workload, the trials and the notes
@@ -102,8 +101,7 @@ which is the project's sign-off. Only SIGNOFF PASS is signed off.
 
 ## Open items
 
-- The 1.06 GHz sign-off of r18 and the release bars of both grades have
-  not run to their end, so release 1.4 is signed off at 1.2 GHz only.
+- The release bars of both grades have not run.
 - Setup at 833 ps is met by 3.8 ps at SS in sign-off, and the last paths
   were closed by threshold swaps in the ECO stage. Hold at FF is met by
   3.7 ps, where a top that times the block flat may read a few ps less; no
