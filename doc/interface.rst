@@ -169,12 +169,12 @@ apb_irq        out   1     Interrupt, level, high while an enabled cause is set
 
 In the functional mode ``clk`` runs at up to 1.06 GHz, or 1.2 GHz at the
 faster speed grade, and ``pclk`` at up to 100 MHz, with no phase relation
-between them. Every cycle count of this document holds at both grades. In the scan mode
-(``test_mode`` = 1) every flop is clocked from ``clk`` at up to 100 MHz and
-shifts while ``scan_en`` is high. The scan mode also bypasses the reset
-synchronizers, so ``rst_n`` and ``presetn`` then act on their domains
-directly. ``test_mode`` and ``scan_en`` must be 0 in
-operation.
+between them. Every cycle count of this document holds at both grades.
+``pclk`` may stop while no APB transfer is in progress and ``presetn`` is
+high. In the scan mode (``test_mode`` = 1) every flop is clocked from ``clk``
+at up to 100 MHz and shifts while ``scan_en`` is high. The scan mode also
+bypasses the reset synchronizers, so ``rst_n`` and ``presetn`` then act on
+their domains directly. ``test_mode`` and ``scan_en`` must be 0 in operation.
 
 3.2 Core reset
 --------------
@@ -198,13 +198,18 @@ Cancels are ignored. APB registers of the core (all but ``ID`` and
 ``STATUS``) answer with ``apb_pslverr`` and have no effect. A core register
 write whose transfer is cut by ``rst_n`` may or may not take effect, even
 where it ends with ``apb_pslverr``. A key table write can survive such a cut,
-because the key table is not cleared.
+because the key table is not cleared. A core register read whose transfer is
+cut by ``rst_n`` ends with ``apb_pslverr`` or returns the value from before
+the reset.
 
 After ``rst_n`` rises the core clears the valid bit of every window entry.
 Until this has ended ``pcie_tready`` and ``pcie_rreq_ready`` stay low,
 ``STATUS.READY`` reads 0, and core register accesses answer with
 ``apb_pslverr``. The clearing ends at most 300 ``clk`` cycles after ``rst_n``
-rises. Key table contents are not cleared and are unknown after power-up.
+rises. Once four ``pclk`` edges have passed after the clearing has ended,
+``STATUS.READY`` reads 1 and core registers answer normally. This holds
+whether ``pclk`` ran, ran slowly or was stopped across the reset. Key table
+contents are not cleared and are unknown after power-up.
 After ``rst_n`` every core register reads 0 except ``CONFIG``, and reserved
 bits read 0 everywhere.
 
@@ -218,7 +223,8 @@ including the two ``pclk`` cycles after ``presetn`` rises, ``apb_pready`` is
 low, so an access that starts then waits and completes normally afterwards.
 A write whose transfer is cut by ``presetn`` may or may not take effect.
 ``apb_irq`` is low from the second ``pclk`` edge after ``presetn`` falls
-until it rises.
+until it rises. ``apb_irq`` follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` again
+within 8 ``pclk`` cycles after ``presetn`` rises.
 
 4. TLP formats
 ==============
@@ -304,7 +310,8 @@ A TLP is checked in this order.
 1. The header is malformed if its type is neither posted write nor
    completion, its length is 0 or above 64, or its stream is ``STREAMS`` or
    more. A malformed TLP is dropped and logged (cause 6), and the beats up
-   to and including the next beat with ``pcie_tlast`` are discarded.
+   to and including the next beat with ``pcie_tlast`` are discarded. A
+   header beat that carries ``pcie_tlast`` is discarded alone.
 2. A TLP of a stream that is disabled or failed is dropped and logged
    (cause 7).
 3. Every other TLP is authenticated. The slice forms the IV from the
@@ -320,10 +327,12 @@ A TLP is checked in this order.
    for release, is dropped and logged once with cause 7, at its header, at
    its MAC check or at its release. So is every TLP and read that a start
    drops (section 8.2), when it leaves the verdict queue or at its release.
-   An item that a failed completion, a cancel or a revocation has already
-   dropped is not logged again, and a read that is dropped because one of
-   its completions was dropped is not logged again at its release. Whether such a TLP reaches the AES
-   engine is free.
+   A TLP of a failed stream is logged with cause 7, even where its own MAC
+   or key set also fails. Whether such a TLP reaches the AES engine is free.
+   An item that a failed completion or a revocation has already dropped is
+   not logged again, nor is a read cancelled before its release, unless the
+   cancel followed a start (section 8.2). A read that is dropped because one
+   of its completions was dropped is not logged again at its release.
 5. A TLP whose MAC matches is then dropped alone, and logged, if its
    requester ID differs from the stream's (cause 3), if it is a completion whose tag
    is not recorded or is recorded for another stream (cause 4), or if it
@@ -389,23 +398,26 @@ crosses a 4 KB boundary, or its tag is still recorded. An invalid record
 leaves an earlier record of the same tag in place. A completion for an
 invalid record's tag is handled as for an unrecorded tag.
 
-A completion of a disabled or failed stream whose tag is recorded for that
-stream is dropped with cause 7. Its DWs still count toward the read, which is
-then dropped as a whole, and the framing rule below is not checked for it.
+A completion whose tag is recorded for its stream and that is dropped with
+cause 7 (its stream is disabled or failed) or cause 11 still counts its DWs
+toward the read. The read is then dropped as a whole, and the framing rule
+below is not checked for that completion.
 
 Completions of one read come in address order. Each must end on a 64-byte
 boundary of the host address or at the end of the read, and must not exceed
 the read's remaining length. A completion that breaks either rule fails the
-read (cause 6). Every completion of a read is authenticated and checked. The
-read is complete when completions for all its DWs have been received. If any
-of them was dropped, or the read was cancelled, the read is dropped as a
-whole. A dropped read still leaves its stream's queue in order.
+read (cause 6). A completion that exceeds the read's remaining length
+completes the read, so its tag is no longer recorded. Every completion of a
+read is authenticated and checked. The read is complete when completions for
+all its DWs have been received. If any of them was dropped, or the read was
+cancelled, the read is dropped as a whole. A dropped read still leaves its
+stream's queue in order.
 
 A tag is recorded from its record until the header of the completion that
 completes its read's length is accepted, or until its cancel. The controller
-records a tag again only after that. The read's slot stays reserved until the
-read leaves its stream's queue, so a tag can be reused while its finished
-read still waits for release.
+records a tag again only after that. The read's slot stays reserved until it
+is freed (section 5.5), so a tag can be reused while its finished read still
+waits for release.
 
 A cancel of a recorded tag marks the read as cancelled. It takes effect after
 every completion of that tag accepted on the ingress in or before the
@@ -439,8 +451,11 @@ Plaintext waits in one of 64 hold slots of 256 bytes. A posted write takes a
 slot when its header is accepted. If no slot is free the header waits with
 ``pcie_tready`` low. Reads may reserve at most 40 slots, so at least 24 stay
 for posted writes. With every slot in use the ingress stalls, and the slice
-resumes when a slot is freed. Only a header waits for a slot: the payload and
-trailer beats of a TLP whose header was accepted never wait for one.
+resumes when a slot is freed. A slot is freed when its data has moved to the
+egress, no earlier than its burst's ``fab_awvalid`` and no later than its
+last W beat, or when its TLP or read is dropped. Only a header waits for a
+slot. The payload and trailer beats of a TLP whose header was accepted never
+wait for one.
 
 6. Throughput and latency
 =========================
@@ -454,7 +469,8 @@ for the fabric port, a one-beat posted write's W beat is transferred at most
 arrive at one header every three cycles, so 24 slots carry them at line
 rate.
 The descriptor beat of a TLP leaves at most six cycles after its header beat
-is accepted when ``aes_tx_ready`` is high.
+is accepted when ``aes_tx_ready`` is high and has held back no beat of an
+earlier TLP.
 
 7. Key rotation
 ===============
@@ -472,10 +488,15 @@ TLP of the stream under the old set is still on the link, and loads a key
 set only while no stream accepts it, so streams that share a key slot rotate
 one at a time. The stream then holds new
 read records until every read recorded before the retire has been released
-or dropped, retires the old set and makes the new set current. A TLP that
-names a retired set fails with cause 11. A request while a rotation is in
-progress, or a retire without one, is refused, sets ``STREAM_ROTATE.REFUSED``
-and is logged (cause 8).
+or dropped, retires the old set and makes the new set current. Until then a
+class that has not moved still accepts the old set. A TLP that names a
+retired set fails with cause 11.
+
+A request while a rotation is in progress is refused. A retire is refused
+unless STATE is 1, and a write with both REQUEST and RETIRE set is refused.
+A refused command sets ``STREAM_ROTATE.REFUSED`` and is logged (cause 8). A
+request to a disabled or failed stream is taken, and a start returns the
+rotation to idle.
 
 8. Registers
 ============
@@ -496,8 +517,8 @@ Offset          Name          Access Description
 =============== ============= ====== =========================================
 0x0000          ID            RO     ``32'h1DE5_0100``
 0x0004          STATUS        RO     [0] READY: core out of reset and cleared
-0x0008          IRQ_STATUS    W1C    Bit ``c`` set by an error of cause ``c``
-0x000C          IRQ_ENABLE    RW     Bit ``c`` enables cause ``c`` onto ``apb_irq``
+0x0008          IRQ_STATUS    W1C    Bits [11:1], bit ``c`` set by an error of cause ``c``, the others reserved
+0x000C          IRQ_ENABLE    RW     Bits [11:1], bit ``c`` enables cause ``c`` onto ``apb_irq``, the others reserved
 0x0010          LAST_ERROR    RO     [3:0] cause, [14:8] stream, [22:16] tag
 0x0014          CONFIG        RO     [7:0] STREAMS
 0x0040+4c       ERROR_COUNT   RO     Errors of cause ``c`` (1 to 11), 16 bits, saturating
@@ -518,22 +539,22 @@ Stream registers of a stream ``STREAMS`` or above answer with
 
 The table gives ``STREAM_CTRL``. A write with ENABLE = 1 to a stream that is
 disabled or failed starts it: FAILED clears, both invocation counters are set
-to 1, the rotation returns to idle and KEY_SET becomes the current set. A
-MAC failure in the same cycle as the start wins, and FAILED stays set. A
-start drops every TLP and read that the stream still holds, so nothing
-verified before the start is released after it, and the outcome of a TLP
-accepted before the start never reaches the restarted stream. Each TLP or
-read that passed its checks and waits for release when the start takes
-effect is logged exactly once with cause 7 at its release, with its stream
-and tag in ``LAST_ERROR``, unless a cancel or a revocation has dropped it
-already. A read that
-is still open keeps its tag recorded (section 5.3) until its last
-completion or its cancel, and is logged once at its release. Software starts
-a stream only after the sender has stopped it and its TLPs have arrived.
-KEY_SLOT, CONTEXT and KEY_SET are written only while the stream is disabled
-or failed. Software must load fresh keys before it starts a stream again.
-Writing ENABLE = 0 disables the stream. Its outstanding reads remain and are
-dropped as their completions arrive or as they are cancelled.
+to 1, the rotation returns to idle and KEY_SET becomes the current set. A start
+drops every TLP and read that the stream still holds, so nothing verified
+before the start is released after it, and the outcome of a TLP accepted
+before the start never reaches the restarted stream. Each TLP or read that
+passed its checks and waits for release when the start takes effect is logged
+exactly once with cause 7 at its release, with its stream and tag in
+``LAST_ERROR``, unless a revocation drops it before its release or a cancel
+dropped it before the start. A read that is still open keeps its tag recorded
+(section 5.3) until its last completion or its cancel, and is logged once at
+its release. A completion of such a read accepted after the start is checked
+and logged as any other, and the read is then not logged again. Software starts a stream only after the sender has stopped it and
+its TLPs have arrived. KEY_SLOT, CONTEXT and KEY_SET are written only while
+the stream is disabled or failed. Software must load fresh keys before it
+starts a stream again. Writing ENABLE = 0 disables the stream. Its outstanding
+reads remain and are dropped as their completions arrive or as they are
+cancelled.
 
 =========== =========== ====== ================================================
 Bits        Field       Access Description
@@ -549,7 +570,7 @@ Bits        Field       Access Description
 -------------------
 
 ``STREAM_ROTATE`` reads the rotation state and takes the two commands of
-section 7.
+section 7. REQUEST and RETIRE read 0.
 
 =========== =========== ====== ================================================
 Bits        Field       Access Description
@@ -586,8 +607,36 @@ entries in use must not be written; software writes the spare set.
 
 Each error sets ``IRQ_STATUS`` bit ``c`` of its cause, loads ``LAST_ERROR``,
 and increments ``ERROR_COUNT`` of its cause. ``apb_irq`` follows within 8
-``pclk`` cycles of the error or of the write that changes ``IRQ_STATUS`` or
-``IRQ_ENABLE``. ``LAST_ERROR`` holds the TLP's stream and header bits
+``pclk`` cycles of the write that changes ``IRQ_STATUS`` or ``IRQ_ENABLE``.
+For an error the 8 ``pclk`` cycles begin when its logging has ended, which is
+a number of ``clk`` cycles after a port transfer. The table gives that
+transfer and the most ``clk`` cycles that logging adds for each kind of
+error.
+
+================================== ============================== ==========
+Error                              Counted from                   ``clk``
+                                                                  cycles
+================================== ============================== ==========
+TLP sent to the AES engine         its last AES return            7
+(causes 1 to 4, 6 and 7)
+TLP not sent to the AES engine     its trailer                    7
+(causes 6, 7 and 11)               its header beat                10
+Invalid read record (cause 5)      the record                     3
+Same, while a completion of the    the record                     5
+tag is in lookup
+Cancel of an unrecorded tag        the cancel                     6
+(cause 10)
+Write response error (cause 9)     the write response             4
+Refused command (cause 8)          the end of the APB write       0
+Drop at release (cause 7)          the release (section 5.4)      3
+================================== ============================== ==========
+
+For a TLP not sent to the AES engine the later of its two counts holds. TLPs
+are logged in arrival order, each at least one ``clk`` cycle after the TLP
+before it. A drop at release is not shown at the ports, and it waits one
+``clk`` cycle more for each cause-7 TLP logged in the same cycles.
+
+``LAST_ERROR`` holds the TLP's stream and header bits
 ``[54:48]`` for causes 1 to 4, 6, 7 and 11, the record's stream and tag for
 cause 5, the cancel's tag for cause 10, and 0 in fields that an error does not
 have. The table lists the causes.
@@ -617,7 +666,9 @@ resource.
 ====================================================== ==========================================
 Case                                                   Outcome
 ====================================================== ==========================================
-MAC failure and a start of the same stream, same cycle Failed stays set
+MAC failure and a start of the same stream             The start wins, and FAILED is clear after
+                                                       it, unless the failure is set in the cycle
+                                                       of the STREAM_CTRL write itself
 Start and a verified TLP or read of the stream that    The item is dropped and logged once with
 waits for release                                      cause 7
 Start and the verdict of a TLP of the stream accepted  The TLP is dropped and logged once with
@@ -635,8 +686,9 @@ Window write and a TLP in lookup on the same entry     A TLP whose window read c
                                                        dropped if it matched the old entry
 Rotation request and a TLP naming the new set          Order is free; the TLP passes only if the
                                                        request is in effect when its header is checked
-Retire and a TLP naming the old set                    Order is free; the retire takes effect when
-                                                       the APB write completes
+Retire and a TLP naming the old set                    Order is free. The drain starts with the
+                                                       write, and the old set is retired when it
+                                                       ends
 Two APB writes to one register                         In APB order
 Posted write and read ready at one burst boundary      The posted write goes first
 ====================================================== ==========================================

@@ -161,10 +161,9 @@ queue head, tail, count    read record (append), release   record, release or dr
 
 The header stage reads a stream's counters at the header register and writes
 them back three cycles later. A header of the same stream within those three
-cycles takes the value in flight through a bypass. The failed flag is
-set-dominant: a MAC failure and a start by software in the same cycle leave it
-set. Release reads the flag again, so a TLP verified before its stream failed
-is still dropped if the failure comes first.
+cycles takes the value in flight through a bypass. Release reads the failed
+flag again, so a TLP verified before its stream failed is still dropped if the
+failure comes first.
 
 3.4 GHASH
 ---------
@@ -188,6 +187,20 @@ X1 H^n + ... + Xn H, which is GHASH. A TLP has as many blocks as ingress beats
 (header, ciphertext, and the length block in the trailer's slot), so the
 multiplier takes one block in every cycle. The subkeys travel with each block,
 so two TLPs can follow with no bubble.
+
+3.5 Hold slot state
+-------------------
+
+Each hold slot keeps its stream, destination, length, tag, remaining DWs and
+completions in flight in flops, with the flags that decide its release. A
+failure of the slot's stream or a start sets its failed flag, and the release
+then drops the slot and reports it once with cause 7 unless its dropped flag
+is set. A failed verdict, an overrun or a revocation sets the dropped flag.
+A start also sets the slot's started flag, and a cancel marks the slot
+dropped only while that flag is clear, so a read still open at a start is
+reported at its release even when a cancel follows. A revocation drops the
+slot without a report, started or not. Every flag clears when the slot is
+freed.
 
 4. Memories
 ===========
@@ -289,7 +302,8 @@ Figures that rest on them are estimates.
 5.1 Slot budget
 ---------------
 
-A posted write's slot lives from its header to the last W beat of its burst.
+A posted write's slot lives from its header until its data has moved to the
+egress, which is no later than the last W beat of its burst.
 For a one-beat write accepted at cycle 0 the steps are as follows: the
 descriptor at cycle 6, the trailer at cycle 2, the counter block back from the
 AES engine by cycle 38, the last plaintext beat written by cycle 39, the
@@ -334,7 +348,7 @@ cells was replaced by the first synthesis at full size (run r01): the
 planned size is about 92,000 cells at ``STREAMS`` = 32, the smallest stream
 count accepted. Most of the cells hold state. Every ASAP7 flop gives only
 QN, so a register bit costs the flop and an inverter, and the hold buffer's
-103 bits a slot alone come to 6,600 flops. Clock gates in place of enable
+104 bits a slot alone come to 6,656 flops. Clock gates in place of enable
 multiplexers remove a third cell from most register bits (run r03). The sign-off
 configuration's ceiling of 100,000 synthesized cells holds (91,856 at the
 frozen RTL, run r09). Neither function nor margins were cut to reach a
@@ -429,6 +443,15 @@ are held stable while the request toggles through a two-flop synchronizer,
 and the response is returned the same way. ``STATUS.READY`` and the
 interrupt level cross through two-flop synchronizers. A reset of either
 domain resets both halves of the handshake through a synchronized copy.
+
+The READY synchronizer in the register block takes the synchronized copy of
+the core reset on the ``pclk`` side as its asynchronous reset. It therefore
+holds 0 from the assertion of ``rst_n``, whether or not ``pclk`` runs, and
+passes READY again only at ``pclk`` edges after the copy is released, so a
+value from before the reset is never seen. Core registers are reached only
+while this copy is released and the synchronized READY is 1. An APB reset
+leaves the READY synchronizer alone, so it is valid in the first cycle after
+one. The interrupt synchronizer takes the APB reset.
 
 6.4 Macro gates in reset
 ------------------------
