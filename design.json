@@ -75,7 +75,9 @@
       "+test=ordering",
       "+test=cancel_revoke",
       "+test=posted_priority",
-      "+test=posted_fill"
+      "+test=posted_fill",
+      "+test=reset_pclk",
+      "+test=open_read_start"
     ]
   },
   "spec": "doc/interface.rst",
