@@ -358,19 +358,111 @@ if {$needed} {
   check_placement -verbose -report_file_name [file join $report_dir eco_legality.rpt]
 }
 
-save_stage 12_eco
-save_result
-
-#------------------------------------------------------------------------------
-# Reports
-#------------------------------------------------------------------------------
 if {$needed} {
   set violations [route_violations [file join $report_dir eco_drc.rpt]]
   extract_parasitics -for_timing -ext_model_file $rules
 } else {
   set violations "not rerouted"
 }
-write_report eco_changes.txt [format "Clock root           %s to %s\nPath cells to SLVT   %d\nMacro gates          %d to %s\nClock cells for skew %d\nRepair needed        %s\nCells added          %d\nNets rerouted        %d\nRouter violations    %s" \
+
+#------------------------------------------------------------------------------
+# Leakage
+#------------------------------------------------------------------------------
+# Synthesis and the repairs leave SLVT cells on paths with slack to spare,
+# and an SLVT cell leaks about six times as much as its LVT twin. On the r19
+# layout 11.6% of the cells were SLVT and gave 70% of the leakage, which put
+# the idle ratio over its limit. Each such cell off the clock network takes
+# its twin, largest slack first, and keeps it only where every path through
+# it keeps the floor of setup slack and its hold slack does not fall below
+# the hold margin. The twin keeps footprint and pins, so no wire moves.
+proc clock_network_cell {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc cell_slacks {name} {
+  set setup 1e9
+  set hold  1e9
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $setup} {
+      set setup $slack
+    }
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && $slack < $hold} {
+      set hold $slack
+    }
+  }
+  return [list $setup $hold]
+}
+
+set leakage_swap_slack 20
+set leakage_swap_floor 10
+set leakage_candidates {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(.*_ASAP7_75t_)SL$} [[$inst getMaster] getName] -> base]
+      || [$inst isDoNotTouch] || [clock_network_cell $inst] || [get_lib_cells -quiet */${base}L] eq ""} {
+    continue
+  }
+  set setup [lindex [cell_slacks [$inst getName]] 0]
+  if {$setup >= $leakage_swap_slack} {
+    lappend leakage_candidates [list [$inst getName] $base $setup]
+  }
+}
+
+set leakage_swaps {}
+foreach candidate [lsort -real -decreasing -index 2 $leakage_candidates] {
+  lassign $candidate name base
+  set hold_before [lindex [cell_slacks $name] 1]
+  replace_cell $name ${base}L
+  lassign [cell_slacks $name] setup hold
+  if {$setup < $leakage_swap_floor || $hold < min($hold_before, $eco_hold_margin)} {
+    replace_cell $name ${base}SL
+  } else {
+    dict set leakage_swaps $name $base
+  }
+}
+
+# A twin's pins also load the cells before it, so paths that no longer keep
+# the floor in either mode take their SLVT cells back
+foreach mode {func scan} {
+  set_mode $mode
+  for {set round 0} {$round < 10} {incr round} {
+    set restored 0
+    foreach {delay floor} [list max $leakage_swap_floor min $eco_hold_margin] {
+      foreach path [find_timing_paths -path_delay $delay -group_path_count 1000 -endpoint_path_count 1 -slack_max $floor] {
+        foreach point [get_property $path points] {
+          set cell [get_cells -quiet -of_objects [get_property $point pin]]
+          if {$cell ne "" && [dict exists $leakage_swaps [get_full_name $cell]]} {
+            replace_cell [get_full_name $cell] [dict get $leakage_swaps [get_full_name $cell]]SL
+            dict unset leakage_swaps [get_full_name $cell]
+            incr restored
+          }
+        }
+      }
+    }
+    if {$restored == 0} {
+      break
+    }
+  }
+}
+set_mode func
+puts "ECO: [dict size $leakage_swaps] of [llength $leakage_candidates] SLVT cells to LVT for leakage"
+
+save_stage 12_eco
+save_result
+
+#------------------------------------------------------------------------------
+# Reports
+#------------------------------------------------------------------------------
+write_report eco_changes.txt [format "Clock root           %s to %s\nPath cells to SLVT   %d\nMacro gates          %d to %s\nClock cells for skew %d\nRepair needed        %s\nCells added          %d\nNets rerouted        %d\nRouter violations    %s\nCells to LVT         %d" \
   [$root_buffer getName] $clock_root_twin $path_swaps [llength $strong_gates] $macro_gate_cell [llength $skew_trimmed] \
-  [expr {$needed ? "yes" : "no"}] $cells_added $touched $violations]
+  [expr {$needed ? "yes" : "no"}] $cells_added $touched $violations [dict size $leakage_swaps]]
 report_stage eco
