@@ -75,9 +75,7 @@
       "+test=ordering",
       "+test=cancel_revoke",
       "+test=posted_priority",
-      "+test=posted_fill",
-      "+test=reset_pclk",
-      "+test=open_read_start"
+      "+test=posted_fill"
     ]
   },
   "spec": "doc/interface.rst",
