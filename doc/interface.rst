@@ -549,9 +549,10 @@ exactly once with cause 7 at its release, with its stream and tag in
 dropped it before the start. A read that is still open keeps its tag recorded
 (section 5.3) until its last completion or its cancel, and is logged once at
 its release. A completion of such a read accepted after the start is checked
-and logged as any other, and the read is then not logged again. Software starts a stream only after the sender has stopped it and
-its TLPs have arrived. KEY_SLOT, CONTEXT and KEY_SET are written only while
-the stream is disabled or failed. Software must load fresh keys before it
+as any other. If it is dropped, it is logged with its own cause and the read
+is not logged again. Software starts a stream only after the sender has
+stopped it and its TLPs have arrived. KEY_SLOT, CONTEXT and KEY_SET are
+written only while the stream is disabled or failed. Software must load fresh keys before it
 starts a stream again. Writing ENABLE = 0 disables the stream. Its outstanding
 reads remain and are dropped as their completions arrive or as they are
 cancelled.
@@ -666,9 +667,7 @@ resource.
 ====================================================== ==========================================
 Case                                                   Outcome
 ====================================================== ==========================================
-MAC failure and a start of the same stream             The start wins, and FAILED is clear after
-                                                       it, unless the failure is set in the cycle
-                                                       of the STREAM_CTRL write itself
+MAC failure and a start of the same stream             The start wins, and FAILED is clear after it
 Start and a verified TLP or read of the stream that    The item is dropped and logged once with
 waits for release                                      cause 7
 Start and the verdict of a TLP of the stream accepted  The TLP is dropped and logged once with
