@@ -296,6 +296,28 @@ record is the file named in the first column.
      - 356
      - in the run record
      - 17,718
+   * - r19_release_1_5_first
+     - release 1.5 RTL, two repairs
+     - clean build at 833 ps; own power check failed the idle ratio at
+       both grades, stopped before sign-off
+     - 107,510
+     - +5.3 at 833 ps, +56.3 at 943 ps
+     - 0
+     - +4.4 (FF)
+     - 205
+     - not reached
+     - 17,865
+   * - r20_release_1_5
+     - release 1.5 RTL, two repairs
+     - clean build at 833 ps with the leakage step, sign-off at both
+       grades
+     - 107,510
+     - +6.2 at 833 ps, +57.2 at 943 ps
+     - 0
+     - +4.8 (FF)
+     - 205
+     - 0 on 111 windows
+     - 17,865
 
 Area for a placed run is the standard-cell area after global placement, and
 for a synthesis run the synthesis estimate. Overflow is the global router's
