@@ -118,6 +118,34 @@ clock_tree_synthesis \
   -max_skew             $clock_max_skew \
   -sink_clustering_size $clock_sink_cluster
 
+# Root buffer
+# The tree builder leaves the root buffer at the centre of the sinks, which
+# can lie well away from the buffers and gates that it drives, and the clk
+# port sits on the south edge. It is moved to the centroid of its loads,
+# which shortens both the port's wire and its own net (run record of r21).
+set root_pins [[[[ord::get_db_block] findBTerm $core_clock] getNet] getITerms]
+if {[llength $root_pins] != 1} {
+  error "the $core_clock port drives [llength $root_pins] pins, not the root buffer alone"
+}
+set root_buffer [[lindex $root_pins 0] getInst]
+set sum_x 0
+set sum_y 0
+set count 0
+foreach iterm [[[$root_buffer findITerm Y] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+}
+if {$count == 0} {
+  error "the root buffer [$root_buffer getName] drives no pins"
+}
+lassign [$root_buffer getLocation] old_x old_y
+$root_buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+puts "clock root [$root_buffer getName] moved from $old_x $old_y to [$root_buffer getLocation], centroid of $count loads"
+
 #------------------------------------------------------------------------------
 # Port budgets against the tree
 #------------------------------------------------------------------------------
