@@ -116,6 +116,31 @@ proc set_hold_uncertainty {extra} {
   }
 }
 
+# Sign-off counts the port delays from a register that it picks at the mean
+# clock arrival on its own extraction, and on r22 it read the hold of an
+# input at FF 5.9 ps below this stage's figure. While hold is repaired, the
+# inputs timed against the core clock arrive earlier by this much, so they
+# keep that much more margin.
+set eco_input_hold_extra 6
+
+proc set_input_hold_extra {extra} {
+  set ports [dict create func {} scan {}]
+  foreach port [all_inputs] {
+    set name [get_name $port]
+    if {[regexp {^(pcie_|aes_|fab_|scan_in)} $name]} {
+      dict lappend ports func $port
+    }
+    if {$name ni {clk pclk test_mode scan_en}} {
+      dict lappend ports scan $port
+    }
+  }
+  foreach mode {func scan} {
+    set_mode $mode
+    set_input_delay {*}[at_mean_arrival $::core_clock] -min [expr {-$extra}] [dict get $ports $mode]
+  }
+  set_mode func
+}
+
 # Each net's pins, places and cells before the repair, so that the wires of
 # every net that the repair touched can be taken out afterwards
 proc net_signatures {} {
@@ -324,7 +349,9 @@ if {$needed} {
   # to the hold uncertainty of both modes instead, and the repair aims just
   # under zero, where it pads nothing.
   set_hold_uncertainty $eco_hold_margin
+  set_input_hold_extra $eco_input_hold_extra
   repair_timing -hold -hold_margin -0.01
+  set_input_hold_extra 0
   set_hold_uncertainty 0
   detailed_placement
   global_route -end_incremental
