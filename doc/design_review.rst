@@ -27,7 +27,7 @@ first review, S rows from a second review of the plan.
        entry a cycle before, and later TLPs pass.
      - serious
      - One writer per field. The outstanding count is the queue length. The
-       failed flag is set-dominant and checked again at release.
+       failed flag is cleared only by a start and checked again at release.
      - pipeline model; ``errors`` (MAC failure then back-to-back TLPs),
        ``ordering`` (record and retirement in one cycle)
    * - R2
@@ -692,11 +692,15 @@ the faults found (J rows) and the cases found sound (N rows).
      - None in release 1.3, where it was listed as open. In release 1.4
        the ECO stage gives the key table and tracker gates the ICGx8DC
        SLVT cell on the routed design and keeps it from the repairs. The
-       r18 layout reads 58.0 and 58.1 ps at the tracker, 48.4 and 51.6 ps
-       at the key tables and at most 58.2 ps at the window banks at SS.
-       TT was not read.
+       r23 layout of release 1.5 reads 59.98 ps (``rclk``) and 60.03 ps
+       (``wclk``) at the tracker at SS, the latter 0.03 ps over the aim, so
+       J1 is not met at the tracker. The key sets read 48.6 and 51.3 ps,
+       the window banks 55.2 to 58.5 ps and the hold banks 46.1 to
+       49.2 ps. The r20 layout read 60.9 and 60.4 ps at the tracker and
+       the r18 layout 58.0 and 58.1 ps. TT was not read.
      - timing queries of the review on r13 (not kept); timing session on
-       the r18 layout (run record of r18)
+       the r18 layout (run record of r18); timing session at SS on the
+       r20 and r23 layouts with the 1.2 GHz constraints
    * - J2
      - One leaf net (a BUFx6f) drives the four window bank gates, which lie
        85 um apart, so the clock pins of banks 0 and 1 read 89.7 ps at SS

@@ -240,8 +240,8 @@ specification.
    class at 1 when it moves to the new set. (F2)
 4. A start drops every TLP and read that its stream still holds, in flight or
    waiting for release. Their counter write-backs and verdicts no longer
-   reach the stream. A MAC failure in the same cycle as the start still wins.
-   (F3, F4)
+   reach the stream, and a MAC failure set in the cycle of the start is
+   cleared by it. (F3, F4)
 5. The start's drop uses the stream number of each held entry, not a
    generation bit, which can alias. (F5)
 6. Software starts a stream only after the sender has stopped it and the

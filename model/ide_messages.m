@@ -260,7 +260,7 @@ begin
   write_slot.busy := false;
 end;
 
--- The failed flag is set-dominant. Every slot of the stream that is still
+-- The failed flag stays set until a start. Every slot of the stream that is still
 -- held is marked so that a release after a later start can be caught.
 procedure fail(s : stream_t);
 begin
