@@ -353,6 +353,35 @@ if {$needed} {
   repair_timing -hold -hold_margin -0.01
   set_input_hold_extra 0
   set_hold_uncertainty 0
+
+  # Hold cells near their loads
+  # The hold repair puts a cell next to the driver, and in r23 an HB1 cell
+  # drove a key table's data pin over 30 um of wire at 427 ps of slew at SS.
+  # A hold cell over a slew limit moves to the centroid of its loads, so the
+  # stronger driver takes the long wire.
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set moved 0
+  foreach {- name} [regexp -all -inline -line {^(hold\d+)/Y\s} $text] {
+    set inst [$block findInst $name]
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+          incr sum_x $x
+          incr sum_y $y
+          incr count
+        }
+      }
+    }
+    if {$count > 0} {
+      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+      incr moved
+    }
+  }
+  puts "ECO: $moved hold cells over the slew limit moved to their loads"
   detailed_placement
   global_route -end_incremental
 
