@@ -318,6 +318,39 @@ record is the file named in the first column.
      - 205
      - 0 on 111 windows
      - 17,865
+   * - r21_three_repairs
+     - release 1.5 RTL, three repairs
+     - clean build at 833 ps; own clock budget check failed the latency,
+       stopped before sign-off
+     - 106,421
+     - +8.5 at 833 ps, +62.1 at 943 ps
+     - 0
+     - +4.7 (FF)
+     - 191
+     - not reached
+     - 17,787
+   * - r22_root_move
+     - release 1.5 RTL, three repairs
+     - clean build at 833 ps with the root buffer move; 1.2 GHz sign-off
+       failed hold at FF on one input
+     - 106,841
+     - +6.1 at 833 ps, +57.1 at 943 ps
+     - 0
+     - +4.4 (FF)
+     - 206
+     - 0 on 111 windows
+     - 17,811
+   * - r23_release_1_5
+     - release 1.5 RTL, three repairs
+     - clean build at 833 ps with the input hold margin; 1.2 GHz sign-off
+       failed the slew of one pin
+     - 106,924
+     - +5.8 at 833 ps, +56.8 at 943 ps
+     - 0
+     - +4.4 (FF)
+     - 206
+     - 0 on 111 windows
+     - 17,816
 
 Area for a placed run is the standard-cell area after global placement, and
 for a synthesis run the synthesis estimate. Overflow is the global router's
