@@ -279,7 +279,43 @@ and on a copy of it without the latency line.
 4. Results
 ==========
 
-4.1 Release 1.4
+4.1 Release 1.5
+---------------
+
+The figures below come from the own checks of the r23 layout, with
+``make checks GRADE=1200`` and then ``make checks GRADE=1060`` in r23's
+build folder after its hand-off (``runs/checks_r23_excerpt.txt``). The
+release run of ``e0e902e``, whose ECO stage also moves two hold cells, has
+not been run. The table gives them.
+
+===================== ======================================== ======================================== =======
+Check                 1.06 GHz                                 1.2 GHz                                  Result
+===================== ======================================== ======================================== =======
+Vt mix                SLVT 1.68% of 107,039 cells              the same                                 pass
+Clock gating          98.91% of 24,437 flops                   the same                                 pass
+Clock tree, SS        ``clk`` 306.8 to 404.6 ps, ``pclk``      the same                                 pass
+                      174.8 to 216.5 ps
+Clock tree, FF        ``clk`` 175.7 to 242.7 ps, ``pclk``      the same                                 pass
+                      105.0 to 129.1 ps
+Scan shift            16 chains of 1,526 and 1,527 flops       the same                                 pass
+Four-state outputs    12 outputs known, RTL and netlist        the same                                 pass
+SRAM enables          none in idle, addressed banks only       the same                                 pass
+Idle power            2.265 of 22.280 mW, 10.17%               2.433 of 25.216 mW, 9.65%                pass
+Quarter-load power    8.204 of 22.280 mW, 36.82%               9.166 of 25.216 mW, 36.35%               pass
+Macros, quarter load  3.185 mW (limit 6 mW)                    3.417 mW (limit 6 mW)                    pass
+Macros, idle          1.418 mW, the views' leakage alone       the same                                 pass
+Macro clock gates     10 cases, 0 differing cycles             the same                                 pass
+Hold repair cells     843 (limit 1,200), 618 needed            the same                                 pass
+Clock budget, SS      latency 359.1 ps, skew 47.5 ps           the same                                 pass
+===================== ======================================== ======================================== =======
+
+``signoff/pending`` is empty. Of the 843 hold cells, 225 are needed by no
+mode and corner, 117 of them within 5 ps. The idle ratio at 1.06 GHz is
+1.83 points under its limit, against 0.22 points in r18. The latency meets
+its bound by 0.9 ps, and the sign-off's own reading of it in r23 is
+360.3 ps.
+
+4.2 Release 1.4
 ---------------
 
 The figures below come from the own checks of the r18 layout. At 1.2 GHz
@@ -309,7 +345,7 @@ Clock budget, SS      latency 355.1 ps, skew 47.6 ps           the same         
 ``signoff/pending`` is empty. The hold cell count leaves 3 cells to the
 bound, and the idle ratio at 1.06 GHz 0.22 points to its limit.
 
-4.2 Release 1.3
+4.3 Release 1.3
 ---------------
 
 The figures below come from the own checks of the r14 layout in its release
@@ -345,7 +381,7 @@ timer's earliest and latest arrival over the clock's sinks, so its span is
 wider than the spread of the registers' midpoints that the clock budget
 check bounds.
 
-4.3 Release 1.2
+4.4 Release 1.2
 ---------------
 
 The figures below come from the own checks of the ECO's layout in the
@@ -378,7 +414,7 @@ Hold repair cells     2,897, as in the 1.1 layout                           pass
 figures are those of the 1.1 layout of r11 but for the nine new cells,
 0.1 ps of clock arrival and 0.001 mW of power.
 
-4.4 Release 1.1
+4.5 Release 1.1
 ---------------
 
 The figures below come from ``make checks`` in the release run r11, on its
@@ -413,7 +449,7 @@ The row above gives the idle macro check of release 1.2, run with
 internal and switching power and 1.418 mW in all, equal to the leakage of the
 eleven views. Every other power line was the same as in the release run.
 
-4.5 Release 1.0
+4.6 Release 1.0
 ---------------
 
 The figures below come from ``make checks`` in the release run r10, on its

@@ -692,8 +692,8 @@ the faults found (J rows) and the cases found sound (N rows).
      - None in release 1.3, where it was listed as open. In release 1.4
        the ECO stage gives the key table and tracker gates the ICGx8DC
        SLVT cell on the routed design and keeps it from the repairs. The
-       r23 layout of release 1.5 reads 59.98 ps (``rclk``) and 60.03 ps
-       (``wclk``) at the tracker at SS, the latter 0.03 ps over the aim, so
+       r23 layout of release 1.5 reads 60.00 ps (``rclk``) and 60.04 ps
+       (``wclk``) at the tracker at SS, the latter 0.04 ps over the aim, so
        J1 is not met at the tracker. The key sets read 48.6 and 51.3 ps,
        the window banks 55.2 to 58.5 ps and the hold banks 46.1 to
        49.2 ps. The r20 layout read 60.9 and 60.4 ps at the tracker and

@@ -401,27 +401,36 @@ buffers, 2,355 of them driving registers, and paths of 5 to 10 cells from the
 root buffer (the tree step's own report in the r13 log). The tree is built
 with an LVT root buffer, and the ECO stage swaps it for its SLVT twin on the
 routed design. Every register's clock passes it, so the swap takes the same
-delay off each latency and leaves skew alone (run record of r14).
+delay off each latency and leaves skew alone (run record of r14). Since
+release 1.5 the stage moves the root buffer, once the tree is built, to the
+centroid of the cells that it drives. The tree builder leaves it at the
+centre of the sinks, which in r21 stood 24 um north of those cells and
+94 um from the ``clk`` port on the south edge, and the latency missed its
+bound by 13.1 ps there. The move took it to 359.1 ps (run record of r21).
 
 Since release 1.4 the stage builds a trial tree first, in a session of its
 own, and lists the clock gates whose enables miss the setup margin against
 it. Gates near the root see their clock long before the registers that
 launch their enables, and an SLVT gate needs about 23 ps less setup at SS
-than an RVT one. The listed gates (163 in r18) take their SLVT cells before
-the real tree is built, so the tree balances their faster delay. The ECO
-stage then gives the gates of the key tables and the tracker the ICGx8DC
-SLVT cell, so that their macros' clock pins meet the slew aim (finding J1),
-and trims the register skew on the routed design. Each buffer or gate that
-makes one of the latest registers late takes a faster cell, and each gate
-that makes one of the earliest early takes a slower threshold where its
-enable keeps the margin. In r18 this took the skew from 52.7 to 47.6 ps at
-SS (run record of r16, trial T25).
+than an RVT one. The listed gates (123 in r23, 163 in r18) take their SLVT
+cells before the real tree is built, so the tree balances their faster
+delay. The ECO stage then gives the gates of the key tables and the tracker
+the ICGx8DC SLVT cell, which brings their macros' clock pins near the slew
+aim (finding J1), and trims the register skew on the routed design. Each
+buffer or gate that makes one of the latest registers late takes a faster
+cell, and each gate that makes one of the earliest early takes a slower
+threshold where its enable keeps the margin (run record of r16, trial T25).
+In r23 the trim took the skew from 54.7 to 47.5 ps at SS in the stage's own
+session, and the routed timing report reads 47.5 ps. In r18 it went from
+52.7 to 47.6 ps. The tracker's clock pins read 60.00 ps (``rclk``) and
+60.04 ps (``wclk``) at SS in r23, the latter 0.04 ps over the aim.
 
 ================== ======================================
 Setting            Value
 ================== ======================================
 Buffers            BUFx4, BUFx6f, BUFx8, BUFx12 (LVT)
-Root buffer        BUFx12, SLVT after the ECO stage
+Root buffer        BUFx12 at its loads' centroid, SLVT after
+                   the ECO stage
 Slew aim           60 ps at SS
 Skew bound         30 ps
 Sinks per leaf     24 at most
@@ -442,24 +451,24 @@ buffers and the wires between cells. The port entry runs from the pin to the
 root buffer and contains the driving cell of the constraints (BUFx4), which
 stands for the driver at the top level. The figures are late arrivals of the
 rising edge with the 5% late derate, from the routed timing reports of the
-r18 layout in the ``func`` mode (``make timing-reports``), which are the
+r23 layout in the ``func`` mode (``make timing-reports``), which are the
 same at both grades.
 
-The table gives the breakdown at SS. The mean is over the 24,257 ``clk``
+The table gives the breakdown at SS. The mean is over the 24,321 ``clk``
 registers, each macro row is the latest macro of its group, and the last
 column counts the buffers and gates on the path.
 
 =================== ======= ====== ===== ====== ====== ======= ====== =====
 Sink (SS)           Total   Port   Mux   Root   Lower  Buffers Wire   Cells
 =================== ======= ====== ===== ====== ====== ======= ====== =====
-Mean of registers   380.8   40.1   0.0   22.0   41.1   242.8   34.9   6 + 2
-Latest register     396.7   40.1   0.0   15.9   38.4   265.9   36.4   7 + 2
-Median register     381.3   40.1   0.0   41.7   19.1   254.9   25.5   7 + 2
-Window bank 1       366.8   40.1   0.0   15.9   45.2   215.3   50.3   6 + 2
-Hold bank 3         361.1   40.1   0.0   28.4   41.6   208.4   42.6   6 + 2
-Key set 1           369.5   40.1   0.0   15.9   26.4   238.8   48.3   6 + 2
-Tracker (``rclk``)  344.1   40.1   0.0   0.0    39.2   216.9   47.8   5 + 1
-``pclk`` registers  197.8   3.1    48.1  0.0    0.0    122.0   24.6   3 + 0
+Mean of registers   385.1   31.5   0.0   27.5   40.8   252.2   33.1   7 + 2
+Latest register     404.6   31.5   0.0   29.9   44.8   268.8   29.6   7 + 2
+Median register     384.4   31.5   0.0   39.7   33.8   253.1   26.3   6 + 2
+Window bank 1       370.6   31.5   0.0   39.7   48.5   195.5   55.5   4 + 2
+Hold bank 2         369.0   31.5   0.0   19.5   42.9   239.0   36.1   7 + 2
+Key set 1           371.6   31.5   0.0   39.7   24.6   232.1   43.6   5 + 2
+Tracker (``rclk``)  357.9   31.5   0.0   0.0    39.8   239.6   46.9   6 + 1
+``pclk`` registers  212.5   3.1    27.7  0.0    0.0    158.3   23.5   4 + 0
 =================== ======= ====== ===== ====== ====== ======= ====== =====
 
 The table gives the same at FF.
@@ -467,22 +476,22 @@ The table gives the same at FF.
 =================== ======= ====== ===== ====== ====== ======= ====== =====
 Sink (FF)           Total   Port   Mux   Root   Lower  Buffers Wire   Cells
 =================== ======= ====== ===== ====== ====== ======= ====== =====
-Mean of registers   220.9   22.0   0.0   12.4   22.0   129.6   34.9   6 + 2
-Latest register     236.1   22.0   0.0   11.7   19.2   121.3   61.9   6 + 2
-Median register     220.7   22.0   0.0   0.0    32.8   129.4   36.5   6 + 2
-Window bank 1       214.1   22.0   0.0   9.5    21.4   112.1   49.1   6 + 2
-Hold bank 3         214.3   22.0   0.0   16.1   21.5   113.1   41.7   6 + 2
-Key set 1           220.4   22.0   0.0   9.5    12.4   128.5   48.0   6 + 2
-Tracker (``rclk``)  198.3   22.0   0.0   0.0    17.8   112.0   46.5   5 + 1
-``pclk`` registers  115.1   1.7    25.3  0.0    0.0    64.2    23.9   3 + 0
+Mean of registers   221.9   16.6   0.0   14.9   21.7   135.5   33.3   7 + 2
+Latest register     242.7   16.6   0.0   11.6   32.2   127.3   55.1   6 + 3
+Median register     222.1   16.6   0.0   11.6   37.0   122.6   34.4   6 + 3
+Window bank 1       218.9   16.6   0.0   20.5   24.9   102.0   54.9   4 + 2
+Hold bank 2         218.6   16.6   0.0   11.6   21.7   133.1   35.6   7 + 2
+Key set 1           214.2   16.6   0.0   20.5   11.4   122.9   42.8   5 + 2
+Tracker (``rclk``)  211.9   16.6   0.0   0.0    17.8   131.0   46.6   6 + 1
+``pclk`` registers  126.7   1.7    16.3  0.0    0.0    85.7    23.0   4 + 0
 =================== ======= ====== ===== ====== ====== ======= ====== =====
 
-Buffers carry 63.8% of the mean at SS, the gates 16.6%, the port entry 10.5%
-and the wires 9.2%. The port entry, 40.1 ps against 37.3 ps in r14, holds the
-constraints' BUFx4 driver and the input's wire to the root buffer. The
-macro rows include the macro gate, which drives the macro pin directly. The
-tracker, behind its ICGx8DC SLVT gate, is the earliest sink at both
-corners. The r09 layout's breakdown, which the plan was first derived from,
+Buffers carry 65.5% of the mean at SS, the gates 17.7%, the port entry 8.2%
+and the wires 8.6%. The port entry, 31.5 ps against 38.9 ps in r21 and
+40.1 ps in r18, holds the constraints' BUFx4 driver and the input's wire to
+the root buffer. The macro rows include the macro gate, which drives the
+macro pin directly. The tracker, behind its ICGx8DC SLVT gate, is the
+earliest macro at SS, and window bank 3 at FF. The r09 layout's breakdown, which the plan was first derived from,
 had 405.0 ps at the mean at SS with 6 buffers and 2 gates (run record of
 r13, section 2).
 
@@ -546,9 +555,11 @@ early and late arrival, and skew here is the spread of those midpoints. The
 table gives both from the routed timing reports of the r09 layout, of the
 r10 layout, which is the same netlist and flow on the 3:2 die, of the r11
 and r12 layouts of releases 1.1 and 1.2, of the r13 and r14 layouts of
-release 1.3, and of the r18 layout of release 1.4, whose clock figures are
-the same at both grades. Releases 1.3 and 1.4 bound the ``clk`` latency at
-SS to 360 ps and its skew to 51.6 ps (``make check-clock-budget``).
+release 1.3, of the r18 layout of release 1.4, and of the r20, r21 and r23
+layouts of release 1.5. The clock figures of each are the same at both
+grades.
+Releases 1.3 to 1.5 bound the ``clk`` latency at SS to 360 ps and its skew
+to 51.6 ps (``make check-clock-budget``).
 
 ======= ======== ======== ======== ======== ======== ======== ========
 Run     ``clk``  ``clk``  ``clk``  ``clk``  ``clk``  ``pclk`` ``pclk``
@@ -562,6 +573,9 @@ r12     423.4    245.1    51.6     40.5     473.0    229.6    18.0
 r13     363.6    206.9    49.3     49.2     411.8    201.2    13.9
 r14     351.8    203.3    49.1     49.2     399.4    201.2    13.9
 r18     355.1    206.4    47.6     35.1     396.7    184.9    8.8
+r20     353.7    205.7    49.8     39.2     400.6    193.0    12.4
+r21     373.1    216.7    48.1     45.9     420.7    200.0    14.6
+r23     359.1    207.4    47.5     41.0     404.6    198.4    14.6
 ======= ======== ======== ======== ======== ======== ======== ========
 
 The r13 tree has five buffers and two gates on the mean register path

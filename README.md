@@ -12,57 +12,64 @@ from SystemVerilog RTL through a Tcl flow driven by make. Since release 1.4
 the same layout also serves a faster speed grade with the core clock at
 1.2 GHz.
 
-![Routed layout, run r18](doc/layout.png)
+![Routed layout, run r23](doc/layout.png)
 
-**State.** Main holds release 1.4: one layout of the release 1.3 RTL, built
-at the 1.2 GHz grade's constraints (833 ps, port budgets scaled with the
-period) and signed off at both grades, with the abstract, pins and pin
-order of release 1.3. Run r18 built it from commit `62eba79` in a clean
-clone with an empty build folder, and `make signoff` ran both sign-off
-configurations one after the other. At 1.2 GHz
-(`signoff/ide_slice_1200.toml`) it ended **SIGNOFF PASS** with 28 checks,
-and at 1.06 GHz (`signoff/ide_slice.toml`) **SIGNOFF PASS** with 28
-checks, each with its goals among them. Every own check at 1.2 GHz passed
-in the run, and every own check at 1.06 GHz passed on the same layout in
-the main build folder. The pending list is empty. The release bars
-(`signoff run --release`) were not run at either grade. The figures below
-are r18's and come from commit `62eba79`.
+**State.** Main holds release 1.5, which is not yet signed off: the RTL
+of release 1.4 with three repairs (`STATUS.READY` after a core reset
+without `pclk`, the logging of a read still open at a start and then
+cancelled, and a start that meets a MAC failure in its own cycle), laid out
+with the release 1.4 flow at the 1.2 GHz grade's constraints and four steps
+added in release 1.5: a leakage step at the end of the ECO stage, the clock
+root buffer moved to its loads' centroid, 6 ps more hold margin for the
+inputs, and hold cells over a slew limit moved to their loads. Run r23
+built commit `c115c59`, which lacks the last step, in a clean clone with an
+empty build folder. Its 1.2 GHz sign-off ended **SIGNOFF FAIL** on one
+check, electrical: one hold cell's output read 427 ps of slew at SS against
+320 ps. Every other check passed, among them bench with the new directed
+test. Its 1.06 GHz sign-off was not run. The last step, from a trial on
+r23's routed database, clears that pin and passed the sign-off's
+electrical and slack checks run alone at both grades, but the release run
+of commit `e0e902e` and its two sign-offs have not been run. The figures
+below are r23's and come from commit `c115c59`. No functional ECO is part
+of the layout; the handshake ECO of release 1.2, with its patches, stage
+and configuration, runs at commit `6b23bec`.
 
 ## Targets and results
 
-The table gives the targets against the results of r18 at each grade, with
+The table gives the targets against the results of r23 at each grade, with
 the check that gave each figure. Where a target is the same at both grades,
 one figure stands for both.
 
-| Target | Specification | 1.06 GHz (r18) | 1.2 GHz (r18) | Source |
+| Target | Specification | 1.06 GHz (r23) | 1.2 GHz (r23) | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS | +42 ps at 943 ps; not negative at 833 ps | +54.8 ps | +3.8 ps | sign-off |
-| Hold, every mode and corner | no negative slack | +3.7 ps at FF, +4.7 ps at SS | the same | sign-off |
-| `clk` register latency at SS | at most 360 ps | 355.1 ps | 355.1 ps | own clock budget check |
-| `clk` register skew at SS | at most 51.6 ps | 47.6 ps | 47.6 ps | own clock budget check |
-| Hold repair cells | at most 1,200 | 1,197, all needed by a mode and corner | the same | own hold cell check |
-| Cells | at most 100,000 synthesized | 92,314 synthesized, 106,242 routed | the same | sign-off goal |
-| Cell area | at most 18,472 um2 | 17,722.6 um2 | the same | sign-off goal |
-| Throughput | 100% | 100% | 100% | sign-off goal |
-| Power on the workload | at most 76.2 mW; at most 86.3 mW | 73.5 mW | 82.9 mW | sign-off goal |
-| Idle power | at most 12% of full load | 11.78% | 11.06% | own power check |
-| Quarter-load power | at most 40% of full load | 37.86% | 37.24% | own power check |
+| Core clock, setup at SS | +42 ps at 943 ps; not negative at 833 ps | +56.8 ps in the routed report, sign-off not run | +6.6 ps | sign-off at 1.2 GHz |
+| Hold, every mode and corner | no negative slack | +4.4 ps at FF in the routed report | +1.3 ps at FF | sign-off at 1.2 GHz |
+| Slew and load limits | none over | not run | one pin at 427 ps against 320 ps (**FAIL**) | sign-off at 1.2 GHz |
+| `clk` register latency at SS | at most 360 ps | 359.1 ps | 359.1 ps | own clock budget check |
+| `clk` register skew at SS | at most 51.6 ps | 47.5 ps | 47.5 ps | own clock budget check |
+| Hold repair cells | at most 1,200 | 843, of which 618 needed by a mode and corner | the same | own hold cell check |
+| Cells | at most 100,000 synthesized | 92,304 synthesized (the sign-off's count), 106,924 routed | the same | sign-off goal at 1.2 GHz |
+| Cell area | at most 18,472 um2 | 17,820.7 um2 | the same | sign-off goal at 1.2 GHz |
+| Throughput | 100% | not run | 100% | sign-off goal |
+| Power on the workload | at most 76.2 mW; at most 86.3 mW | not run (72.952 mW in the own check) | 81.895 mW | sign-off goal |
+| Idle power | at most 12% of full load | 10.17% | 9.65% | own power check |
+| Quarter-load power | at most 40% of full load | 36.82% | 36.35% | own power check |
 | Macro Liberty power in idle | views' leakage alone | 1.418 mW | 1.418 mW | own power check |
 | SRAM enables | none in idle, addressed banks only | held | held | own check |
-| Flops behind clock gates | at least 95% | 98.90% | the same | own check |
-| Vt mix | SLVT at most 25% | 9.00% | the same | own check |
-| Macro clock pin slew at SS | tree's aim of 60 ps | 46.6 to 58.2 ps | the same | timing session on the layout |
-| Static IR drop | 2.4% at full load | 1.00% VDD, 1.02% VSS | 1.13% VDD, 1.15% VSS | sign-off |
-| DRC | none | 0 on 111 drawn windows of 551 | the same | sign-off |
-| Mutants killed | no lower than 1.3's (27 of 30, 17 of 20) | 90% (27 of 30), 85% (17 of 20) | the same | sign-off goals |
-| Coverage | no lower than 1.3's (99.5%, 96.65%) | 99.51% of lines, 96.65% of branches | the same | sign-off goals |
-| Die, pins and pin order | those of release 1.3 | 281.880 x 187.920 um, LEF equal to 1.3's, pin order check passed | the same | pin order check, LEF compared |
+| Flops behind clock gates | at least 95% | 98.91% | the same | own check |
+| Vt mix | SLVT at most 25% | 1.68% of 107,039 cells | the same | own check |
+| Macro clock pin slew at SS | tree's aim of 60 ps | 46.1 to 60.00 ps, but 60.04 ps at the tracker's `wclk` (**not met** by 0.04 ps) | the same | timing session on the layout |
+| Static IR drop | 2.4% at full load | not run | 0.97% VDD, 1.07% VSS | sign-off |
+| DRC | none | 0 on 111 windows | the same | sign-off at 1.2 GHz |
+| Mutants killed | no lower than 1.3's (27 of 30, 17 of 20) | 27 of 30, 17 of 20 | the same | sign-off goals at 1.2 GHz |
+| Coverage | no lower than 1.3's (99.5%, 96.65%) | 99.63% of lines, 96.81% of branches | the same | sign-off goals at 1.2 GHz |
+| Die, pins and pin order | those of release 1.3 | 281.880 x 187.920 um, pin order check passed on r23 | the same | pin order check |
 
 The sign-off checks, the power of each workload, the trials and the notes
 of each run are in `doc/release.rst` and the run records
-(`runs/r15_r14_at_833ps.rst`, `runs/r16_grade_1200_trials.rst`,
-`runs/r17_release_1_4_first.rst` and `runs/r18_release_1_4.rst` for release
-1.4).
+(`runs/r19_release_1_5_first.rst`, `runs/r20_release_1_5.rst`,
+`runs/r21_three_repairs.rst` and `runs/r22_release_1_5.rst` for release
+1.5).
 
 ## Using it
 
@@ -101,16 +108,27 @@ which is the project's sign-off. Only SIGNOFF PASS is signed off.
 
 ## Open items
 
+- Release 1.5 is not signed off. The 1.2 GHz sign-off of r23 failed its
+  electrical check on one hold cell's output slew, the 1.06 GHz sign-off
+  of r23 was not run, and the release run of commit `e0e902e`, whose ECO
+  stage moves that cell, has not been run. The sign-off's own register
+  latency of r23 reads 360.3 ps, against 359.1 ps in the routed reports
+  that the own check bounds at 360 ps.
 - The release bars of both grades have not run.
-- Setup at 833 ps is met by 3.8 ps at SS in sign-off, and the last paths
-  were closed by threshold swaps in the ECO stage. Hold at FF is met by
-  3.7 ps, where a top that times the block flat may read a few ps less; no
-  such run was made.
-- The layout holds 1,197 hold repair cells against the bound of 1,200, and
-  the idle ratio at 1.06 GHz is 11.78% against 12%, so little room is left
-  on either.
-- The macro clock pins meet the tree's slew aim at SS (46.6 to 58.2 ps in
-  r18); TT was not read.
+- Finding J1 is not met at the tracker: its `wclk` pin reads 60.04 ps at
+  SS, 0.04 ps over the tree's aim of 60 ps, and `rclk` 60.00 ps. TT was
+  not read.
+- The `clk` register latency meets its bound of 360 ps by 0.9 ps (359.1 ps
+  at SS), after the tree stage's root buffer move. The same flow without
+  the move gave 373.1 ps on the same RTL (run record of r21).
+- Setup at 833 ps is met by +6.6 ps at SS in sign-off. Hold at FF is met
+  by +1.3 ps, where a top that times the block flat may read a few ps
+  less; no such run was made.
+- Of the 843 hold repair cells, 225 are needed by no mode and corner, 117
+  of them within 5 ps, and were left in place.
+- The directed case of a cancel before a start was never seen to fail on a
+  bad input. The interrupt latency table of the interface reference rests
+  on reading the RTL and a probe of the bench, not on a committed check.
 - The scan enable tree is kept from the repairs only from the tree stage
   on, and the stages before it put weak inverters into it. The ECO stage
   repairs their slew with the enable's case analysis lifted (run record of
@@ -124,7 +142,7 @@ which is the project's sign-off. Only SIGNOFF PASS is signed off.
 - The netlist runs of the workload draw other traffic than the RTL run,
   because the simulator orders the bench's random draws by process (r13
   record, section 7).
-- Most of the 8,657 setup repair buffers come from timing-driven global
+- Most of the 9,546 setup repair buffers come from timing-driven global
   placement, and whether all are needed was not tested in groups (trials
   T13 and T14 of release 1.3).
 - The flow's results move by tens of ps between small changes of the tree
