@@ -303,7 +303,7 @@ hold cell over a slew limit to its loads (commit ``e0e902e``). A trial from
 r23's routed database with that step passed the sign-off's electrical and
 slack checks run alone at both grades. The release run of ``e0e902e`` is
 the next step. CI (``.ci/run`` on a clean clone with an empty home) passed on
-``364ba7d`` in 24 minutes.
+``364ba7d`` in 24 minutes and on ``e0e902e`` in 22 minutes.
 
 3.4 Open in 1.5
 ---------------
