@@ -351,6 +351,17 @@ record is the file named in the first column.
      - 206
      - 0 on 111 windows
      - 17,816
+   * - r24_release_1_5
+     - release 1.5 RTL, three repairs
+     - release run: clean build at 833 ps with the move of hold cells over
+       a slew limit, sign-off at both grades
+     - 106,924
+     - +5.8 at 833 ps, +56.8 at 943 ps
+     - 0
+     - +4.4 (FF)
+     - 206
+     - 0 on 111 windows
+     - 17,816
 
 Area for a placed run is the standard-cell area after global placement, and
 for a synthesis run the synthesis estimate. Overflow is the global router's
