@@ -282,11 +282,12 @@ and on a copy of it without the latency line.
 4.1 Release 1.5
 ---------------
 
-The figures below come from the own checks of the r23 layout, with
-``make checks GRADE=1200`` and then ``make checks GRADE=1060`` in r23's
-build folder after its hand-off (``runs/checks_r23_excerpt.txt``). The
-release run of ``e0e902e``, whose ECO stage also moves two hold cells, has
-not been run. The table gives them.
+The figures below come from the own checks of the r24 layout, the release
+run, with ``make checks GRADE=1200`` and then ``make checks GRADE=1060`` in
+r24's build folder after its hand-off (``runs/checks_r24_excerpt.txt``).
+Their result lines are those of r23 (``runs/checks_r23_excerpt.txt``) but
+for one filler cell in the power check's count, since the ECO stage's move
+of two hold cells changed no checked figure. The table gives them.
 
 ===================== ======================================== ======================================== =======
 Check                 1.06 GHz                                 1.2 GHz                                  Result
@@ -312,8 +313,8 @@ Clock budget, SS      latency 359.1 ps, skew 47.5 ps           the same         
 ``signoff/pending`` is empty. Of the 843 hold cells, 225 are needed by no
 mode and corner, 117 of them within 5 ps. The idle ratio at 1.06 GHz is
 1.83 points under its limit, against 0.22 points in r18. The latency meets
-its bound by 0.9 ps, and the sign-off's own reading of it in r23 is
-360.3 ps.
+its bound by 0.9 ps, and the sign-off's own reading of it in r24 is
+360.3 ps at both grades, which the sign-off does not judge.
 
 4.2 Release 1.4
 ---------------

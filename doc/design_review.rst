@@ -692,15 +692,16 @@ the faults found (J rows) and the cases found sound (N rows).
      - None in release 1.3, where it was listed as open. In release 1.4
        the ECO stage gives the key table and tracker gates the ICGx8DC
        SLVT cell on the routed design and keeps it from the repairs. The
-       r23 layout of release 1.5 reads 60.00 ps (``rclk``) and 60.04 ps
-       (``wclk``) at the tracker at SS, the latter 0.04 ps over the aim, so
-       J1 is not met at the tracker. The key sets read 48.6 and 51.3 ps,
+       r23 and r24 layouts of release 1.5 read 60.00 ps (``rclk``) and
+       60.04 ps (``wclk``) at the tracker at SS, the latter 0.04 ps over the
+       aim, so J1 is not met at the tracker. The key sets read 48.6 and 51.3 ps,
        the window banks 55.2 to 58.5 ps and the hold banks 46.1 to
        49.2 ps. The r20 layout read 60.9 and 60.4 ps at the tracker and
        the r18 layout 58.0 and 58.1 ps. TT was not read.
      - timing queries of the review on r13 (not kept); timing session on
        the r18 layout (run record of r18); timing session at SS on the
-       r20 and r23 layouts with the 1.2 GHz constraints
+       r20, r23 and r24 layouts with the 1.2 GHz constraints, from a script
+       kept outside the repository
    * - J2
      - One leaf net (a BUFx6f) drives the four window bank gates, which lie
        85 um apart, so the clock pins of banks 0 and 1 read 89.7 ps at SS

@@ -423,7 +423,8 @@ threshold where its enable keeps the margin (run record of r16, trial T25).
 In r23 the trim took the skew from 54.7 to 47.5 ps at SS in the stage's own
 session, and the routed timing report reads 47.5 ps. In r18 it went from
 52.7 to 47.6 ps. The tracker's clock pins read 60.00 ps (``rclk``) and
-60.04 ps (``wclk``) at SS in r23, the latter 0.04 ps over the aim.
+60.04 ps (``wclk``) at SS in r23 and in r24, the release run, the latter
+0.04 ps over the aim.
 
 ================== ======================================
 Setting            Value
@@ -555,8 +556,8 @@ early and late arrival, and skew here is the spread of those midpoints. The
 table gives both from the routed timing reports of the r09 layout, of the
 r10 layout, which is the same netlist and flow on the 3:2 die, of the r11
 and r12 layouts of releases 1.1 and 1.2, of the r13 and r14 layouts of
-release 1.3, of the r18 layout of release 1.4, and of the r20, r21 and r23
-layouts of release 1.5. The clock figures of each are the same at both
+release 1.3, of the r18 layout of release 1.4, and of the r20, r21, r23
+and r24 layouts of release 1.5. The clock figures of each are the same at both
 grades.
 Releases 1.3 to 1.5 bound the ``clk`` latency at SS to 360 ps and its skew
 to 51.6 ps (``make check-clock-budget``).
@@ -576,6 +577,7 @@ r18     355.1    206.4    47.6     35.1     396.7    184.9    8.8
 r20     353.7    205.7    49.8     39.2     400.6    193.0    12.4
 r21     373.1    216.7    48.1     45.9     420.7    200.0    14.6
 r23     359.1    207.4    47.5     41.0     404.6    198.4    14.6
+r24     359.1    207.4    47.5     41.0     404.6    198.4    14.6
 ======= ======== ======== ======== ======== ======== ======== ========
 
 The r13 tree has five buffers and two gates on the mean register path

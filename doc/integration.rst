@@ -30,9 +30,9 @@ File                           Contents
 ``power_1200/``                each grade
 ============================== ==================================================
 
-Figures below come from run r23 of release 1.5, whose 1.2 GHz sign-off
-failed on one pin (*IDE slice releases*, section 3.3), unless
-another run is named. Releases 1.3 to 1.5 change nothing at the boundary
+Figures below come from run r24, the release run of release 1.5, signed
+off at both grades (*IDE slice releases*, section 3.3), unless another run
+is named. Releases 1.3 to 1.5 change nothing at the boundary
 but the timing views and, in 1.4, the constraints of the faster grade. The
 pins, outline and modes are those of release 1.0, and releases 1.1 and 1.2
 changed only what lies inside the block and the timing views.
@@ -43,7 +43,7 @@ changed only what lies inside the block and the timing views.
 Release 1.5 is one new layout of the repaired RTL, built to the 1.2 GHz
 grade's constraints and signed off at both grades. The pins, outline,
 modes, bumps and scan interface are unchanged, and ``make
-check-pin-order`` passes on the r23 layout. The tree stage now moves the
+check-pin-order`` passes on the r24 layout. The tree stage now moves the
 root buffer to the centroid of its loads, and the ECO stage also gives
 SLVT cells off the clock network that have setup slack to spare their LVT
 twins, for leakage. The timing views keep the 873 pins,
@@ -183,7 +183,8 @@ The top must deliver ``clk`` to the block's clock pin with its own insertion
 delay and balance the block's latency against the neighbours' registers.
 The table gives the latency at the registers, midway between early and late
 arrival, and the spread of arrivals across the registers, from the routed
-timing reports of run r23, which are the same at both grades. The
+timing reports of run r24, which are the same at both grades and
+the same as r23's. The
 latencies include the port entry from the pin to the root buffer (31.5 ps at
 SS, 16.6 ps at FF), which contains the constraints' BUFx4 driver standing
 for the top's. The floorplan document's clock section breaks the latency
@@ -217,15 +218,16 @@ and ``scan_en`` carry no arcs, so scan is timed at the top with the
 not in the models.
 
 The SRAMs have typical-corner timing views only, used at both corners with a
-10% derate, so every path through an SRAM is an estimate. In r23 the worst
+10% derate, so every path through an SRAM is an estimate. In r24 the worst
 setup endpoints at 833 ps are outputs (+5.8 ps at SS), the inputs have
 +6.7 ps and the register paths +8.6 ps, all in the routed report at
-1.2 GHz. At 1.06 GHz the worst endpoint is an output at +56.8 ps. The views
-are written from the r23 layout and serve both grades, since a timing model
+1.2 GHz, the same as in r23. At 1.06 GHz the worst endpoint is an output
+at +56.8 ps. The views
+are written from the r24 layout and serve both grades, since a timing model
 holds arcs and checks but no period. Their form and arcs are those of
 release 1.0.
 
-Hold inside the block is met by +4.4 ps at FF in the routed report of r23
+Hold inside the block is met by +4.4 ps at FF in the routed report of r24
 at both grades, which times the block alone with its own parasitics. A top
 that times the block flat, with its own clock and the neighbours'
 parasitics, can read internal hold a few picoseconds lower than the block
@@ -273,12 +275,12 @@ VDD and VSS in a checkerboard, each bump on a 16 um pad on M9 (*IDE slice
 pin order*, section 2, gives the centres). M8 and M9 carry power only. The
 specification holds the static drop at 1.25 times full-load power to 3% per
 rail, which sign-off checks as 2.4% at full load. The 1.2 GHz sign-off of
-r23 gives 0.97% (6.09 mV) on VDD and 1.07% (6.75 mV) on VSS at its
+r24 gives 0.97% (6.09 mV) on VDD and 1.07% (6.75 mV) on VSS at its
 full-load power of 81.895 mW, with ideal supplies at the bumps. Scaled to
 1.25 times full load that is 1.21% and 1.34%, which leaves 1.79% on VDD
 and 1.66% on VSS of the 3% to the top's own drop, since the drops add. The
-1.06 GHz sign-off of r23 was not run. Release 1.4 (r18) gave 1.00% and
-1.02% at 1.06 GHz.
+1.06 GHz sign-off of r24 gives 0.85% (5.37 mV) on VDD and 0.95%
+(6.01 mV) on VSS at its full-load power of 72.553 mW. Release 1.4 (r18) gave 1.00% and 1.02% at 1.06 GHz.
 
 7. Power by workload
 ====================
@@ -309,7 +311,7 @@ enables, and in idle only the macros' leakage is left.
 7.1 Full load
 -------------
 
-The table gives the power check on the r23 layout at both grades, each in
+The table gives the power check on the r24 layout at both grades, each in
 the window of its own workload run (20028.2 to 24208.2 ns at 0.943 ns and
 19758.2 to 23558.2 ns at 0.833 ns, seed 1), with release 1.4's r18 at both
 grades and release 1.3's r14 at 1.06 GHz beside them. At 1.2 GHz the
@@ -317,7 +319,7 @@ specified macro power is the specification's times 943/833, 4.53 mW for
 each SRAM and 2.27 mW for the register file.
 
 ================================ ============ ============ ============ ============ ============
-Group                            r23, 1.06    r23, 1.2     r18, 1.06    r18, 1.2     r14, 1.06
+Group                            r24, 1.06    r24, 1.2     r18, 1.06    r18, 1.2     r14, 1.06
                                  GHz (mW)     GHz (mW)     GHz (mW)     GHz (mW)     GHz (mW)
 ================================ ============ ============ ============ ============ ============
 Clock network                    4.149        4.654        4.287        4.813        4.103
@@ -341,12 +343,12 @@ section 7).
 7.2 Idle
 --------
 
-The table gives idle power from the power check on the r23 layout at both
+The table gives idle power from the power check on the r24 layout at both
 grades, with r18 and r14 beside it. Sign-off measures the full-load
 workload only.
 
 ================================ ============ ============ ============ ============ ============
-Group                            r23, 1.06    r23, 1.2     r18, 1.06    r18, 1.2     r14, 1.06
+Group                            r24, 1.06    r24, 1.2     r18, 1.06    r18, 1.2     r14, 1.06
                                  GHz (mW)     GHz (mW)     GHz (mW)     GHz (mW)     GHz (mW)
 ================================ ============ ============ ============ ============ ============
 Clock network                    0.917        0.995        0.865        0.936        0.775
@@ -369,11 +371,11 @@ highest at the slower grade.
 7.3 Quarter load
 ----------------
 
-The table gives quarter-load power from the power check on the r23 layout
+The table gives quarter-load power from the power check on the r24 layout
 at both grades, with r18 and r14 beside it.
 
 ================================ ============ ============ ============ ============ ============
-Group                            r23, 1.06    r23, 1.2     r18, 1.06    r18, 1.2     r14, 1.06
+Group                            r24, 1.06    r24, 1.2     r18, 1.06    r18, 1.2     r14, 1.06
                                  GHz (mW)     GHz (mW)     GHz (mW)     GHz (mW)     GHz (mW)
 ================================ ============ ============ ============ ============ ============
 Clock network                    2.463        2.754        2.494        2.788        2.295
@@ -391,7 +393,7 @@ Macros, specified, by enables    3.242        3.542        3.242        3.542   
 
 The specification's idle and quarter-load limits apply to standard-cell
 power, which counts the clock network, sequential and combinational cells
-and no macro. The table gives the ratios of the power check on the r23
+and no macro. The table gives the ratios of the power check on the r24
 layout at each grade, with r18 below, and the macro Liberty power that
 releases 1.1 to 1.5 limit at part load.
 
@@ -399,12 +401,12 @@ releases 1.1 to 1.5 limit at part load.
 Run   Workload       Grade     Standard cells Ratio (%)   Limit (%)   Macros (mW)  Limit (mW)
                                (mW)
 ===== ============== ========= ============== =========== =========== ============ ==========
-r23   Full load      1.06 GHz  22.280         100.00                  8.672
-r23   Idle           1.06 GHz  2.265          10.17       12          1.418        leakage
-r23   Quarter load   1.06 GHz  8.204          36.82       40          3.185        6
-r23   Full load      1.2 GHz   25.216         100.00                  9.563
-r23   Idle           1.2 GHz   2.433          9.65        12          1.418        leakage
-r23   Quarter load   1.2 GHz   9.166          36.35       40          3.417        6
+r24   Full load      1.06 GHz  22.280         100.00                  8.672
+r24   Idle           1.06 GHz  2.265          10.17       12          1.418        leakage
+r24   Quarter load   1.06 GHz  8.204          36.82       40          3.185        6
+r24   Full load      1.2 GHz   25.216         100.00                  9.563
+r24   Idle           1.2 GHz   2.433          9.65        12          1.418        leakage
+r24   Quarter load   1.2 GHz   9.166          36.35       40          3.417        6
 r18   Full load      1.06 GHz  23.240         100.00                  8.652
 r18   Idle           1.06 GHz  2.737          11.78       12          1.418        leakage
 r18   Quarter load   1.06 GHz  8.799          37.86       40          3.181        6
@@ -426,7 +428,7 @@ interface.
 Item                 Value
 ==================== ===========================================================
 Chains               16, ``scan_in[i]`` to ``scan_out[i]``, on the south edge
-Length               1,526 to 1,527 flops (run r23), 1,522 to 1,523 in
+Length               1,526 to 1,527 flops (runs r23 and r24), 1,522 to 1,523 in
                      runs r13, r14 and r18
 Shift clock          ``clk`` at up to 100 MHz, every flop on the core tree
 ``test_mode``        1 in shift and capture, 0 in operation

@@ -27,22 +27,22 @@ RTL                     1.4's with the READY 1.3's, unchanged     1.1 with the E
                         repairs                                   commit ``e69c7f2``)  ``ab19fe5``)         (commit ``576c530``)
 Layout                  own run of the flow  own run of the flow  own run of the flow  the 1.1 layout and   own run of the flow  own run of the flow
                         at 833 ps            at 833 ps                                 nine cells by ECO
-Release run             r23, from commit     r18, from commit     r14, from commit     r12, from commit     r11, from commit     r10, from commit
-                        ``c115c59``, clean   ``62eba79``, clean   ``01f21a3``, clean   ``7ad4430``, clean   ``be64b19``, clean   ``385d770``, clean
+Release run             r24, from commit     r18, from commit     r14, from commit     r12, from commit     r11, from commit     r10, from commit
+                        ``a771b6e``, clean   ``62eba79``, clean   ``01f21a3``, clean   ``7ad4430``, clean   ``be64b19``, clean   ``385d770``, clean
                         checkout, empty      checkout, empty      checkout, empty      checkout, empty      checkout, empty      checkout, empty
                         build folder         build folder         build folder         build folder         build folder         build folder
 Outline                 the same             the same             die 281.880 x        the same             the same             the same
                                                                   187.920 um
-Sign-off                r23 at 1.2 GHz:      SIGNOFF PASS at      SIGNOFF PASS, 28     SIGNOFF PASS, 29     SIGNOFF PASS, 28     SIGNOFF PASS, 28
-                        SIGNOFF FAIL, 27     both grades, 28      checks passed, goals checks passed,       checks passed        checks passed
-                        passed, electrical   checks each, goals   among them           frozen and goals
-                        failed; 1.06 not run among them                                among them
+Sign-off                SIGNOFF PASS at      SIGNOFF PASS at      SIGNOFF PASS, 28     SIGNOFF PASS, 29     SIGNOFF PASS, 28     SIGNOFF PASS, 28
+                        both grades, 28      both grades, 28      checks passed, goals checks passed,       checks passed        checks passed
+                        checks each, goals   checks each, goals   among them           frozen and goals
+                        among them           among them                                among them
 Release bars            not run              not run              SIGNOFF PASS, 29     SIGNOFF PASS, 30     SIGNOFF PASS, 29     SIGNOFF PASS, 29
                                                                   checks passed        checks passed, on    checks passed        checks passed
                                                                                        r12's layout from
                                                                                        commit ``c46851a``
 Own checks              all passed at both   all passed at both   all passed, nothing  all passed, nothing  all passed, the idle all passed
-                        grades (r23)         grades               pending              pending              macro power pending
+                        grades (r24)         grades               pending              pending              macro power pending
 ======================= ==================== ==================== ==================== ==================== ==================== ====================
 
 2. Rebuilding a release
@@ -59,9 +59,8 @@ further run of ``signoff run CONFIG -j 4 --release`` with its own
 ======= ===================== ============================ =====================================
 Release Commit                Commands                     Configuration and run
 ======= ===================== ============================ =====================================
-1.5     ``e0e902e``, or main  ``make signoff``,            ``signoff/ide_slice_1200.toml`` and
-                              ``make handoff``             ``signoff/ide_slice.toml``; not yet
-                                                           signed off (run r23 of ``c115c59``)
+1.5     ``a771b6e``, or main  ``make signoff``,            ``signoff/ide_slice_1200.toml`` and
+                              ``make handoff``             ``signoff/ide_slice.toml``, run r24
 1.4     ``62eba79``           ``make signoff``,            ``signoff/ide_slice_1200.toml`` and
                               ``make handoff``             ``signoff/ide_slice.toml``, run r18
 1.3     ``01f21a3``           ``make signoff``,            ``signoff/ide_slice.toml``, run r14
@@ -90,16 +89,17 @@ been run again since the merge.
 2.1 Release 1.5
 ---------------
 
-Main holds release 1.5, which is not yet signed off. ``make signoff``
+Main holds release 1.5, signed off at both grades in run r24. ``make signoff``
 runs the flow from ``rtl/`` into ``build/ide_slice/`` at the 1.2 GHz
 grade's constraints, as for release 1.4, with the root buffer move in the
 tree stage and the leakage step, the inputs' hold margin and the move of
 hold cells over a slew limit in the ECO stage, and then the two sign-offs,
 each followed by the own checks of its grade. ``make ci`` runs the same
-checks as for release 1.4. Run r23 built commit ``c115c59``, which lacks
-the last ECO step (section 3.3), and the release run of ``e0e902e`` has not
-been run. No functional ECO is part of release 1.5. The handshake ECO of
-release 1.2, with its patches, stage and configuration, runs at commit
+checks as for release 1.4. Run r24 built commit ``a771b6e`` in a clean
+clone with an empty build folder (section 3.3). The ECO stage has had every
+step since ``e0e902e``, and the commits after it change documents and run
+records only. No functional ECO is part of release 1.5. The handshake ECO
+of release 1.2, with its patches, stage and configuration, runs at commit
 ``6b23bec`` (section 2.4).
 
 2.2 Release 1.4
@@ -236,6 +236,12 @@ Input hold margin in the ECO stage the inputs of the core clock are repaired to 
                                    hold margin, by an earlier minimum input delay during
                                    the repair: the input that missed hold at FF in the
                                    1.2 GHz sign-off of r22 by 0.5 ps passes (run r23)
+Hold cells over a slew limit in    a hold cell whose output is over a slew limit after the
+the ECO stage                      hold repair moves to the centroid of its loads, so the
+                                   stronger driver ahead of it takes the long wire: the pin
+                                   at 427 ps of slew in the 1.2 GHz sign-off of r23 passes,
+                                   and the worst slew reads 300.8 ps against 320 ps (run
+                                   r24)
 ================================== ==========================================================
 
 The run record of r19 gives the first layout of the first two repairs,
@@ -245,41 +251,43 @@ record of r21 gives the layout of the three repairs, whose latency missed
 its bound, and the trials that found the root buffer move, and the run
 record of r22 the sign-off's hold miss on an input that the ECO stage's
 input hold margin mends, and the run record of r23 the third fault, its
-test and the release run. The abstract, pins and pin
+test and the sign-off's slew miss that the move of hold cells mends. The
+run record of r24 gives the release run. The abstract, pins and pin
 order are release 1.4's.
 
 3.2 Targets
 -----------
 
 Every target of the specification and every bar of release 1.4 stands at
-both grades. The table gives the figures of r23, the release run, against
-r18.
+both grades. The table gives the figures of r24, the release run, against
+r18, the release run of 1.4.
 
 ================================ ================ ============ ============ ============ ================
-Figure                           Target           r18,         r23,         r23,         Measured by
+Figure                           Target           r18,         r24,         r24,         Measured by
                                                   1.06 GHz     1.06 GHz     1.2 GHz
 ================================ ================ ============ ============ ============ ================
-Setup at SS                      +42 ps at 1.06,  +54.8 ps     not run      +6.6 ps      sign-off
+Setup at SS                      +42 ps at 1.06,  +54.8 ps     +66.6 ps     +6.8 ps      sign-off
                                  not negative
                                  at 1.2 GHz
-Hold at FF                       not negative     +3.7 ps      not run      +1.3 ps      sign-off
+Hold at FF                       not negative     +3.7 ps      +1.3 ps      +1.3 ps      sign-off
+Slew and load limits             none over        none over    none over    none over    sign-off
 ``clk`` latency at SS            at most 360 ps   355.1 ps     359.1 ps     359.1 ps     own check
 ``clk`` skew at SS               at most 51.6 ps  47.6 ps      47.5 ps      47.5 ps      own check
 Hold repair cells                at most 1,200    1,197        843          843          own check
-Power on the workload            at most 76.2 mW  73.471 mW    not run      81.895 mW    sign-off goal
+Power on the workload            at most 76.2 mW  73.471 mW    72.553 mW    81.895 mW    sign-off goal
                                  and 86.3 mW
 Cell area                        at most          17,722.6     17,820.7     17,820.7     sign-off goal
-                                 18,472 um2       um2
-Synthesized cells                at most 100,000  92,314       92,315       92,315       sign-off goal
+                                 18,472 um2       um2          um2          um2
+Synthesized cells                at most 100,000  92,314       92,304       92,304       sign-off goal
 SLVT share                       at most 25%      9.00%        1.68%        1.68%        own check
 Idle standard-cell ratio         12%              11.78%       10.17%       9.65%        own power check
 Quarter-load standard-cell ratio 40%              37.86%       36.82%       36.35%       own power check
-Static IR drop, VDD and VSS      2.4%             1.00%,       not run      0.97%, 1.07% sign-off
-                                                  1.02%
-Mutants                          27 of 30, 17 of  27 of 30,    not run      90%, 85%     sign-off goals
-                                 20               17 of 20
-Coverage                         99.5%, 96.65%    99.51%,      not run      99.6%, 96.8% sign-off goals
-                                                  96.65%
+Static IR drop, VDD and VSS      2.4%             1.00%,       0.85%,       0.97%,       sign-off
+                                                  1.02%        0.95%        1.07%
+Mutants                          27 of 30, 17 of  27 of 30,    27 of 30,    27 of 30,    sign-off goals
+                                 20               17 of 20     17 of 20     17 of 20
+Coverage                         99.5%, 96.65%    99.51%,      99.63%,      99.63%,      sign-off goals
+                                                  96.65%       96.81%       96.81%
 Macro clock pin slew at SS       60 ps, the       58.2 ps      60.04 ps     60.04 ps     timing session
                                  tree's aim
 ================================ ================ ============ ============ ============ ================
@@ -287,45 +295,45 @@ Macro clock pin slew at SS       60 ps, the       58.2 ps      60.04 ps     60.0
 3.3 Release run
 ---------------
 
-Run r23 built commit ``c115c59`` in a clean clone with an empty build
-folder, with ``make final gds THREADS=4`` (16 minutes) and then ``make
+Run r24 built commit ``a771b6e`` in a clean clone with an empty build
+folder, with ``make final gds THREADS=4`` (13 minutes) and then ``make
 handoff check-power-sources check-pin-order THREADS=4``, which passed both
-checks. Before its sign-off the clone was fast-forwarded to ``364ba7d``,
-which adds the directed test of the third repair and changes nothing that
-the layout reads. The sign-off command on ``signoff/ide_slice_1200.toml``
-(``-j 8 --record``, started by hand beside the hand-off) ended **SIGNOFF
-FAIL** after 77 minutes: 27 checks passed and electrical failed, where
-hold cell ``hold22349`` drives a key table's data pin at 427 ps of slew at
-SS against 320 ps (``runs/signoff_r23_1200_excerpt.txt``). The
-1.06 GHz sign-off was not run. ``make checks`` passed every own check at
-both grades (``runs/checks_r23_excerpt.txt``). The ECO stage now moves a
-hold cell over a slew limit to its loads (commit ``e0e902e``). A trial from
-r23's routed database with that step passed the sign-off's electrical and
-slack checks run alone at both grades. The release run of ``e0e902e`` is
-the next step. CI (``.ci/run`` on a clean clone with an empty home) passed on
-``364ba7d`` in 24 minutes and on ``e0e902e`` in 22 minutes.
+checks. Its final DEF is byte-identical to that of the trial from r23's
+routed database (run record of r23). The sign-off command ran on
+``signoff/ide_slice_1200.toml`` and then on ``signoff/ide_slice.toml``,
+each with ``-j 8 --record`` and its own ``--out`` folder, the first beside
+the hand-off. Both ended **SIGNOFF PASS** with 28 checks passed, among
+them the 10 goals (``runs/signoff_r24_1200_excerpt.txt`` and
+``runs/signoff_r24_1060_excerpt.txt``), and their recorded figures are in
+``runs/signoff.csv``. ``make checks`` passed every own check at both
+grades (``runs/checks_r24_excerpt.txt``). The release bars have not been run on r24. The run before it, r23
+of ``c115c59``, had failed the 1.2 GHz sign-off's electrical check on one
+hold cell's slew, which the ECO stage's move of such cells mends (commit
+``e0e902e``). CI (``.ci/run`` on a clean clone with an empty home) passed
+on ``364ba7d`` in 24 minutes and on ``e0e902e`` in 22 minutes.
 
 3.4 Open in 1.5
 ---------------
 
-- Release 1.5 is not signed off. The 1.2 GHz sign-off of r23 failed its
-  electrical check on one pin, its 1.06 GHz sign-off was not run, and the
-  release run of commit ``e0e902e``, whose ECO stage clears that pin, has
-  not been run. Its sign-offs and own checks at both grades are the
-  release's remaining work.
+- The release bars were not run at either grade.
 - Finding J1 is not met at the tracker: its ``wclk`` pin reads 60.04 ps
   at SS against the tree's aim of 60 ps (58.1 ps in r18), and ``rclk``
-  60.00 ps. The other macro clock pins meet it, and TT was not read.
-- The ``clk`` latency meets its bound by 0.9 ps, and the same flow without
-  the root buffer move gave 373.1 ps on the same RTL (run record of r21).
-- Setup at 833 ps is met by +6.6 ps at SS in the 1.2 GHz sign-off of r23, and the flow's
-  results move by tens of ps between small changes of the tree stage (run
-  records of r16 and r21).
-- Hold inside the block is met by +1.3 ps at FF in that sign-off. A top that
-  times the block flat may read it lower, and no such run was made.
+  60.00 ps, in a timing session on r24's final layout from a script kept
+  outside the repository. The other macro clock pins meet it, and TT was
+  not read.
+- The ``clk`` latency meets its bound by 0.9 ps in the routed reports, and
+  the sign-off's own figure reads 360.3 ps at both grades, 0.3 ps over it;
+  the sign-off does not judge it. The same flow without the root buffer
+  move gave 373.1 ps on the same RTL (run record of r21).
+- Setup at 833 ps is met by +6.8 ps at SS in the 1.2 GHz sign-off of r24,
+  and the flow's results move by tens of ps between small changes of the
+  tree stage (run records of r16 and r21).
+- Hold inside the block is met by +1.3 ps at FF in both sign-offs. A top
+  that times the block flat may read it lower, and no such run was made.
+- The worst slew is 300.8 ps against 320 ps, at a hold cell. The ECO stage
+  moves hold cells only once they are over a limit.
 - Of the 843 hold repair cells, 225 are needed by no mode and corner,
   117 of them within 5 ps. They were left in place.
-- The release bars were not run at either grade.
 - The directed case of a cancel before a start was never seen to fail on
   a bad input, and the interrupt latency table of the interface reference
   rests on reading the RTL and a probe of the bench, not on a committed

@@ -12,46 +12,41 @@ from SystemVerilog RTL through a Tcl flow driven by make. Since release 1.4
 the same layout also serves a faster speed grade with the core clock at
 1.2 GHz.
 
-![Routed layout, run r23](doc/layout.png)
+![Routed layout, run r24](doc/layout.png)
 
-**State.** Main holds release 1.5, which is not yet signed off: the RTL
-of release 1.4 with three repairs (`STATUS.READY` after a core reset
-without `pclk`, the logging of a read still open at a start and then
+**State.** Main holds release 1.5, signed off at both grades in run r24:
+the RTL of release 1.4 with three repairs (`STATUS.READY` after a core
+reset without `pclk`, the logging of a read still open at a start and then
 cancelled, and a start that meets a MAC failure in its own cycle), laid out
 with the release 1.4 flow at the 1.2 GHz grade's constraints and four steps
 added in release 1.5: a leakage step at the end of the ECO stage, the clock
 root buffer moved to its loads' centroid, 6 ps more hold margin for the
-inputs, and hold cells over a slew limit moved to their loads. Run r23
-built commit `c115c59`, which lacks the last step, in a clean clone with an
-empty build folder. Its 1.2 GHz sign-off ended **SIGNOFF FAIL** on one
-check, electrical: one hold cell's output read 427 ps of slew at SS against
-320 ps. Every other check passed, among them bench with the new directed
-test. Its 1.06 GHz sign-off was not run. The last step, from a trial on
-r23's routed database, clears that pin and passed the sign-off's
-electrical and slack checks run alone at both grades, but the release run
-of commit `e0e902e` and its two sign-offs have not been run. The figures
-below are r23's and come from commit `c115c59`. No functional ECO is part
-of the layout; the handshake ECO of release 1.2, with its patches, stage
-and configuration, runs at commit `6b23bec`.
+inputs, and hold cells over a slew limit moved to their loads. Run r24
+built commit `a771b6e` in a clean clone with an empty build folder. Both
+sign-offs ended **SIGNOFF PASS**, and every own check passed at both
+grades. The release bars have not been run on it. The figures below are r24's and
+come from commit `a771b6e`. No functional ECO is part of the layout; the
+handshake ECO of release 1.2, with its patches, stage and configuration,
+runs at commit `6b23bec`.
 
 ## Targets and results
 
-The table gives the targets against the results of r23 at each grade, with
+The table gives the targets against the results of r24 at each grade, with
 the check that gave each figure. Where a target is the same at both grades,
 one figure stands for both.
 
-| Target | Specification | 1.06 GHz (r23) | 1.2 GHz (r23) | Source |
+| Target | Specification | 1.06 GHz (r24) | 1.2 GHz (r24) | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS | +42 ps at 943 ps; not negative at 833 ps | +56.8 ps in the routed report, sign-off not run | +6.6 ps | sign-off at 1.2 GHz |
-| Hold, every mode and corner | no negative slack | +4.4 ps at FF in the routed report | +1.3 ps at FF | sign-off at 1.2 GHz |
-| Slew and load limits | none over | not run | one pin at 427 ps against 320 ps (**FAIL**) | sign-off at 1.2 GHz |
+| Core clock, setup at SS | +42 ps at 943 ps; not negative at 833 ps | +66.6 ps | +6.8 ps | sign-off |
+| Hold, every mode and corner | no negative slack | +1.3 ps at FF | +1.3 ps at FF | sign-off |
+| Slew and load limits | none over | none over (worst slew 300.8 ps against 320 ps) | none over (worst slew 300.8 ps against 320 ps) | sign-off |
 | `clk` register latency at SS | at most 360 ps | 359.1 ps | 359.1 ps | own clock budget check |
 | `clk` register skew at SS | at most 51.6 ps | 47.5 ps | 47.5 ps | own clock budget check |
 | Hold repair cells | at most 1,200 | 843, of which 618 needed by a mode and corner | the same | own hold cell check |
-| Cells | at most 100,000 synthesized | 92,304 synthesized (the sign-off's count), 106,924 routed | the same | sign-off goal at 1.2 GHz |
-| Cell area | at most 18,472 um2 | 17,820.7 um2 | the same | sign-off goal at 1.2 GHz |
-| Throughput | 100% | not run | 100% | sign-off goal |
-| Power on the workload | at most 76.2 mW; at most 86.3 mW | not run (72.952 mW in the own check) | 81.895 mW | sign-off goal |
+| Cells | at most 100,000 synthesized | 92,304 synthesized (the sign-off's count), 106,924 routed | the same | sign-off goal |
+| Cell area | at most 18,472 um2 | 17,820.7 um2 | the same | sign-off goal |
+| Throughput | 100% | 100% | 100% | sign-off goal |
+| Power on the workload | at most 76.2 mW; at most 86.3 mW | 72.553 mW | 81.895 mW | sign-off goal |
 | Idle power | at most 12% of full load | 10.17% | 9.65% | own power check |
 | Quarter-load power | at most 40% of full load | 36.82% | 36.35% | own power check |
 | Macro Liberty power in idle | views' leakage alone | 1.418 mW | 1.418 mW | own power check |
@@ -59,17 +54,16 @@ one figure stands for both.
 | Flops behind clock gates | at least 95% | 98.91% | the same | own check |
 | Vt mix | SLVT at most 25% | 1.68% of 107,039 cells | the same | own check |
 | Macro clock pin slew at SS | tree's aim of 60 ps | 46.1 to 60.00 ps, but 60.04 ps at the tracker's `wclk` (**not met** by 0.04 ps) | the same | timing session on the layout |
-| Static IR drop | 2.4% at full load | not run | 0.97% VDD, 1.07% VSS | sign-off |
-| DRC | none | 0 on 111 windows | the same | sign-off at 1.2 GHz |
-| Mutants killed | no lower than 1.3's (27 of 30, 17 of 20) | 27 of 30, 17 of 20 | the same | sign-off goals at 1.2 GHz |
-| Coverage | no lower than 1.3's (99.5%, 96.65%) | 99.63% of lines, 96.81% of branches | the same | sign-off goals at 1.2 GHz |
-| Die, pins and pin order | those of release 1.3 | 281.880 x 187.920 um, pin order check passed on r23 | the same | pin order check |
+| Static IR drop | 2.4% at full load | 0.85% VDD, 0.95% VSS | 0.97% VDD, 1.07% VSS | sign-off |
+| DRC | none | 0 on 111 windows | 0 on 111 windows | sign-off |
+| Mutants killed | no lower than 1.3's (27 of 30, 17 of 20) | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | sign-off goals |
+| Coverage | no lower than 1.3's (99.5%, 96.65%) | 99.63% of lines, 96.81% of branches | 99.63% of lines, 96.81% of branches | sign-off goals |
+| Die, pins and pin order | those of release 1.3 | 281.880 x 187.920 um, pin order check passed on r24 | the same | pin order check |
 
 The sign-off checks, the power of each workload, the trials and the notes
 of each run are in `doc/release.rst` and the run records
-(`runs/r19_release_1_5_first.rst`, `runs/r20_release_1_5.rst`,
-`runs/r21_three_repairs.rst` and `runs/r22_release_1_5.rst` for release
-1.5).
+(`runs/r19_release_1_5_first.rst` to `runs/r23_release_1_5.rst` for the
+trials of release 1.5, and `runs/r24_release_1_5.rst` for its release run).
 
 ## Using it
 
@@ -108,20 +102,17 @@ which is the project's sign-off. Only SIGNOFF PASS is signed off.
 
 ## Open items
 
-- Release 1.5 is not signed off. The 1.2 GHz sign-off of r23 failed its
-  electrical check on one hold cell's output slew, the 1.06 GHz sign-off
-  of r23 was not run, and the release run of commit `e0e902e`, whose ECO
-  stage moves that cell, has not been run. The sign-off's own register
-  latency of r23 reads 360.3 ps, against 359.1 ps in the routed reports
-  that the own check bounds at 360 ps.
-- The release bars of both grades have not run.
+- The release bars of both grades have not run on r24.
 - Finding J1 is not met at the tracker: its `wclk` pin reads 60.04 ps at
   SS, 0.04 ps over the tree's aim of 60 ps, and `rclk` 60.00 ps. TT was
   not read.
 - The `clk` register latency meets its bound of 360 ps by 0.9 ps (359.1 ps
   at SS), after the tree stage's root buffer move. The same flow without
   the move gave 373.1 ps on the same RTL (run record of r21).
-- Setup at 833 ps is met by +6.6 ps at SS in sign-off. Hold at FF is met
+- The sign-off's own register latency reads 360.3 ps at both grades,
+  against 359.1 ps in the routed reports that the own check bounds at
+  360 ps. The sign-off does not judge it.
+- Setup at 833 ps is met by +6.8 ps at SS in sign-off. Hold at FF is met
   by +1.3 ps, where a top that times the block flat may read a few ps
   less; no such run was made.
 - Of the 843 hold repair cells, 225 are needed by no mode and corner, 117
