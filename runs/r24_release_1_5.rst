@@ -101,18 +101,49 @@ tracker. The tracker's ``wclk`` is 0.04 ps over the tree's slew aim of
 was run from a scratch script outside the repository, so it is not
 repeated by ``make``.
 
-5. Not run or not checked
+5. Release bars
+================
+
+After both sign-offs, the sign-off command ran with ``-j 8 --release`` and
+its own ``--out`` folder on the same build, first on
+``signoff/ide_slice_1200.toml`` and then on ``signoff/ide_slice.toml``. The
+1.2 GHz run ended **SIGNOFF PASS** after 65 minutes with 29 checks passed,
+the record check among them, which compared the 21 recorded figures
+(``runs/signoff_release_r24_1200_excerpt.txt``). The 1.06 GHz run ended
+**SIGNOFF PASS** after 75 minutes with 29 checks passed, the record check
+among them (``runs/signoff_release_r24_1060_excerpt.txt``).
+
+6. A case added after the release run
+=====================================
+
+A probe after the sign-offs asked whether the ``cancel_revoke`` case of a
+read cancelled before the start fails on a bad input. Its read leaves its
+hold slot about 3,000 cycles before the next start of its stream, so no
+fault at the start can reach it. Of three faults tried on scratch copies
+of the RTL, one (a start that clears a slot's dropped mark, so that a
+cancelled read still held at a start is logged with cause 7) passed all
+12 runs. Commit ``d5650bc`` ends ``cancel_revoke`` with a read cancelled
+before a start while it is held behind an open read of its stream. The
+run passes on the release RTL and fails on the faulty copy with
+``ERROR_COUNT of cause 7 rose by 2, expected 1`` at both 0.943 and
+0.833 ns, and it grew from 75,740 to 80,687 cycles. The RTL and layout are
+unchanged. The two sign-offs and the release bars of this record ran the
+bench of ``a771b6e``, without the case. The sign-off command's lock, design, bench,
+coverage and mutant checks at 1.06 GHz (``--only``, ``-j 4``, own
+``--out``, as ``make ci`` runs them) passed on ``d5650bc`` in a clean
+clone, with the same coverage (99.63% and 96.81%) and mutant figures
+(27 of 30 and 17 of 20, the same survivors).
+
+7. Not run or not checked
 =========================
 
-- The release bars (``signoff run --release``) were not run at either
-  grade.
 - TT slews at the macro clock pins were not read, and the tracker's
   ``wclk`` is 0.04 ps over the slew aim at SS.
 - The ``clk`` latency meets its bound by 0.9 ps in the routed reports, and
   the sign-off's own figure (360.3 ps) is 0.3 ps over it.
 - Hold at FF is met by +1.3 ps in the sign-off, and no flat timing of a
   top with this block was made.
-- The case of a cancel before the start was never seen to fail on a bad
-  input.
+- The sign-off's bench, gatesim, coverage and mutant checks of a whole run
+  have not run on the bench with the case of section 6.
 - The interrupt latency table of the interface comes from reading the RTL
   and from a probe, and no committed check measures it.
