@@ -37,8 +37,9 @@ Sign-off                SIGNOFF PASS at      SIGNOFF PASS at      SIGNOFF PASS, 
                         both grades, 28      both grades, 28      checks passed, goals checks passed,       checks passed        checks passed
                         checks each, goals   checks each, goals   among them           frozen and goals
                         among them           among them                                among them
-Release bars            not run              not run              SIGNOFF PASS, 29     SIGNOFF PASS, 30     SIGNOFF PASS, 29     SIGNOFF PASS, 29
-                                                                  checks passed        checks passed, on    checks passed        checks passed
+Release bars            SIGNOFF PASS at      not run              SIGNOFF PASS, 29     SIGNOFF PASS, 30     SIGNOFF PASS, 29     SIGNOFF PASS, 29
+                        both grades, 29                           checks passed        checks passed, on    checks passed        checks passed
+                        checks each
                                                                                        r12's layout from
                                                                                        commit ``c46851a``
 Own checks              all passed at both   all passed at both   all passed, nothing  all passed, nothing  all passed, the idle all passed
@@ -98,7 +99,8 @@ each followed by the own checks of its grade. ``make ci`` runs the same
 checks as for release 1.4. Run r24 built commit ``a771b6e`` in a clean
 clone with an empty build folder (section 3.3). The ECO stage has had every
 step since ``e0e902e``, and the commits after it change documents and run
-records only. No functional ECO is part of release 1.5. The handshake ECO
+records, but for ``d5650bc``, which adds one case to the testbench's
+``cancel_revoke`` run after the release run (section 3.3). No functional ECO is part of release 1.5. The handshake ECO
 of release 1.2, with its patches, stage and configuration, runs at commit
 ``6b23bec`` (section 2.4).
 
@@ -306,7 +308,16 @@ the hand-off. Both ended **SIGNOFF PASS** with 28 checks passed, among
 them the 10 goals (``runs/signoff_r24_1200_excerpt.txt`` and
 ``runs/signoff_r24_1060_excerpt.txt``), and their recorded figures are in
 ``runs/signoff.csv``. ``make checks`` passed every own check at both
-grades (``runs/checks_r24_excerpt.txt``). The release bars have not been run on r24. The run before it, r23
+grades (``runs/checks_r24_excerpt.txt``). The release bars (``-j 8
+--release``, own ``--out`` folders) then passed on the same build at both
+grades with 29 checks each (``runs/signoff_release_r24_1200_excerpt.txt``
+and ``runs/signoff_release_r24_1060_excerpt.txt``). Commit ``d5650bc`` then added a case to ``cancel_revoke``
+for a read cancelled before a start while it still holds its hold slot,
+which a probe fault (a start that clears a slot's dropped mark) had passed
+in all 12 runs. The sign-off command's lock, design, bench, coverage and
+mutant checks at 1.06 GHz passed on it with the same figures, and no whole
+sign-off has run on that bench (run record of r24, section 6). The run
+before it, r23
 of ``c115c59``, had failed the 1.2 GHz sign-off's electrical check on one
 hold cell's slew, which the ECO stage's move of such cells mends (commit
 ``e0e902e``). CI (``.ci/run`` on a clean clone with an empty home) passed
@@ -315,7 +326,6 @@ on ``364ba7d`` in 24 minutes and on ``e0e902e`` in 22 minutes.
 3.4 Open in 1.5
 ---------------
 
-- The release bars were not run at either grade.
 - Finding J1 is not met at the tracker: its ``wclk`` pin reads 60.04 ps
   at SS against the tree's aim of 60 ps (58.1 ps in r18), and ``rclk``
   60.00 ps, in a timing session on r24's final layout from a script kept
@@ -334,8 +344,9 @@ on ``364ba7d`` in 24 minutes and on ``e0e902e`` in 22 minutes.
   moves hold cells only once they are over a limit.
 - Of the 843 hold repair cells, 225 are needed by no mode and corner,
   117 of them within 5 ps. They were left in place.
-- The directed case of a cancel before a start was never seen to fail on
-  a bad input, and the interrupt latency table of the interface reference
+- No whole sign-off has run on the bench of ``d5650bc``, whose new case
+  the netlist runs have therefore not run.
+- The interrupt latency table of the interface reference
   rests on reading the RTL and a probe of the bench, not on a committed
   check.
 - The items open in 1.4 (section 4.4) stay open, but for the hold cell

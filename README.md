@@ -24,8 +24,13 @@ root buffer moved to its loads' centroid, 6 ps more hold margin for the
 inputs, and hold cells over a slew limit moved to their loads. Run r24
 built commit `a771b6e` in a clean clone with an empty build folder. Both
 sign-offs ended **SIGNOFF PASS**, and every own check passed at both
-grades. The release bars have not been run on it. The figures below are r24's and
-come from commit `a771b6e`. No functional ECO is part of the layout; the
+grades. The release bars (`signoff run --release`) passed at both
+grades on the same build. Commit `d5650bc` then added one case to the
+testbench's `cancel_revoke` run, for a read cancelled before a start
+while it still holds its hold slot; the RTL and layout are unchanged, and
+the sign-off command's lock, design, bench, coverage and mutant checks
+passed on it at 1.06 GHz, but no whole sign-off has run on that bench.
+The figures below are r24's and come from commit `a771b6e`. No functional ECO is part of the layout; the
 handshake ECO of release 1.2, with its patches, stage and configuration,
 runs at commit `6b23bec`.
 
@@ -102,7 +107,6 @@ which is the project's sign-off. Only SIGNOFF PASS is signed off.
 
 ## Open items
 
-- The release bars of both grades have not run on r24.
 - Finding J1 is not met at the tracker: its `wclk` pin reads 60.04 ps at
   SS, 0.04 ps over the tree's aim of 60 ps, and `rclk` 60.00 ps. TT was
   not read.
@@ -117,8 +121,9 @@ which is the project's sign-off. Only SIGNOFF PASS is signed off.
   less; no such run was made.
 - Of the 843 hold repair cells, 225 are needed by no mode and corner, 117
   of them within 5 ps, and were left in place.
-- The directed case of a cancel before a start was never seen to fail on a
-  bad input. The interrupt latency table of the interface reference rests
+- No whole sign-off has run on the bench of `d5650bc`, whose new case
+  the netlist runs (gatesim) have therefore not run.
+- The interrupt latency table of the interface reference rests
   on reading the RTL and a probe of the bench, not on a committed check.
 - The scan enable tree is kept from the repairs only from the tree stage
   on, and the stages before it put weak inverters into it. The ECO stage
