@@ -99,8 +99,9 @@ each followed by the own checks of its grade. ``make ci`` runs the same
 checks as for release 1.4. Run r24 built commit ``a771b6e`` in a clean
 clone with an empty build folder (section 3.3). The ECO stage has had every
 step since ``e0e902e``, and the commits after it change documents and run
-records, but for ``d5650bc``, which adds one case to the testbench's
-``cancel_revoke`` run after the release run (section 3.3). No functional ECO is part of release 1.5. The handshake ECO
+records, but for ``d5650bc`` and ``1f40edb``, which add one case to the
+testbench's ``cancel_revoke`` run after the release run and share its
+check with the case before it (section 3.3). No functional ECO is part of release 1.5. The handshake ECO
 of release 1.2, with its patches, stage and configuration, runs at commit
 ``6b23bec`` (section 2.4).
 
@@ -311,14 +312,16 @@ them the 10 goals (``runs/signoff_r24_1200_excerpt.txt`` and
 grades (``runs/checks_r24_excerpt.txt``). The release bars (``-j 8
 --release``, own ``--out`` folders) then passed on the same build at both
 grades with 29 checks each (``runs/signoff_release_r24_1200_excerpt.txt``
-and ``runs/signoff_release_r24_1060_excerpt.txt``). Commit ``d5650bc`` then added a case to ``cancel_revoke``
-for a read cancelled before a start while it still holds its hold slot,
-which a probe fault (a start that clears a slot's dropped mark) had passed
-in all 12 runs. The sign-off command's lock, design, bench, coverage and
-mutant checks at 1.06 GHz passed on it with the same figures, and no whole
-sign-off has run on that bench (run record of r24, section 6). The run
-before it, r23
-of ``c115c59``, had failed the 1.2 GHz sign-off's electrical check on one
+and ``runs/signoff_release_r24_1060_excerpt.txt``). Commit ``d5650bc``
+then added a case to ``cancel_revoke`` for a read cancelled before a start
+while it still holds its hold slot, which a probe fault (a start that
+clears a slot's dropped mark) had passed in all 12 runs. The sign-off
+command's lock, design, bench, coverage and mutant checks at 1.06 GHz
+passed on it with the same figures, and again
+on ``1f40edb``, its gatesim check at 1.2 GHz
+passed on the r24 layout, and no whole sign-off has run on
+that bench (run record of r24, section 6). The run before r24, r23 of
+``c115c59``, had failed the 1.2 GHz sign-off's electrical check on one
 hold cell's slew, which the ECO stage's move of such cells mends (commit
 ``e0e902e``). CI (``.ci/run`` on a clean clone with an empty home) passed
 on ``364ba7d`` in 24 minutes and on ``e0e902e`` in 22 minutes.
@@ -344,8 +347,9 @@ on ``364ba7d`` in 24 minutes and on ``e0e902e`` in 22 minutes.
   moves hold cells only once they are over a limit.
 - Of the 843 hold repair cells, 225 are needed by no mode and corner,
   117 of them within 5 ps. They were left in place.
-- No whole sign-off has run on the bench of ``d5650bc``, whose new case
-  the netlist runs have therefore not run.
+- No whole sign-off has run on the bench since ``d5650bc``. Its netlist
+  runs passed in a run of the sign-off's gatesim check alone at 1.2 GHz on
+  the r24 layout, and were not run at 1.06 GHz.
 - The interrupt latency table of the interface reference
   rests on reading the RTL and a probe of the bench, not on a committed
   check.

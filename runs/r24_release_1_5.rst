@@ -132,7 +132,13 @@ bench of ``a771b6e``, without the case. The sign-off command's lock, design, ben
 coverage and mutant checks at 1.06 GHz (``--only``, ``-j 4``, own
 ``--out``, as ``make ci`` runs them) passed on ``d5650bc`` in a clean
 clone, with the same coverage (99.63% and 96.81%) and mutant figures
-(27 of 30 and 17 of 20, the same survivors).
+(27 of 30 and 17 of 20, the same survivors). The sign-off command's
+gatesim check alone (``--only gatesim``, ``-j 8``, own ``--out``) on
+``signoff/ide_slice_1200.toml`` passed 24 of 24 items on the r24 layout
+with the bench of ``d5650bc``, in 20 minutes. Commit ``1f40edb`` then
+made the ``LAST_ERROR`` check of the two open-read cases one task, with no
+check changed. The same lock, design, bench, coverage and mutant checks
+passed on ``1f40edb`` with the same figures.
 
 7. Not run or not checked
 =========================
@@ -143,7 +149,7 @@ clone, with the same coverage (99.63% and 96.81%) and mutant figures
   the sign-off's own figure (360.3 ps) is 0.3 ps over it.
 - Hold at FF is met by +1.3 ps in the sign-off, and no flat timing of a
   top with this block was made.
-- The sign-off's bench, gatesim, coverage and mutant checks of a whole run
-  have not run on the bench with the case of section 6.
+- No whole sign-off has run on the bench with the case of section 6, and
+  its netlist runs at 1.06 GHz were not run.
 - The interrupt latency table of the interface comes from reading the RTL
   and from a probe, and no committed check measures it.

@@ -29,7 +29,8 @@ grades on the same build. Commit `d5650bc` then added one case to the
 testbench's `cancel_revoke` run, for a read cancelled before a start
 while it still holds its hold slot; the RTL and layout are unchanged, and
 the sign-off command's lock, design, bench, coverage and mutant checks
-passed on it at 1.06 GHz, but no whole sign-off has run on that bench.
+passed on it at 1.06 GHz and its gatesim check at 1.2 GHz, but no whole
+sign-off has run on that bench.
 The figures below are r24's and come from commit `a771b6e`. No functional ECO is part of the layout; the
 handshake ECO of release 1.2, with its patches, stage and configuration,
 runs at commit `6b23bec`.
@@ -121,8 +122,9 @@ which is the project's sign-off. Only SIGNOFF PASS is signed off.
   less; no such run was made.
 - Of the 843 hold repair cells, 225 are needed by no mode and corner, 117
   of them within 5 ps, and were left in place.
-- No whole sign-off has run on the bench of `d5650bc`, whose new case
-  the netlist runs (gatesim) have therefore not run.
+- No whole sign-off has run on the bench since `d5650bc`. Its netlist runs
+  passed in a run of the sign-off's gatesim check alone at 1.2 GHz on the
+  r24 layout; at 1.06 GHz they were not run.
 - The interrupt latency table of the interface reference rests
   on reading the RTL and a probe of the bench, not on a committed check.
 - The scan enable tree is kept from the repairs only from the tree stage
