@@ -317,10 +317,9 @@ then added a case to ``cancel_revoke`` for a read cancelled before a start
 while it still holds its hold slot, which a probe fault (a start that
 clears a slot's dropped mark) had passed in all 12 runs. The sign-off
 command's lock, design, bench, coverage and mutant checks at 1.06 GHz
-passed on it with the same figures, and again
-on ``1f40edb``, its gatesim check at 1.2 GHz
-passed on the r24 layout, and no whole sign-off has run on
-that bench (run record of r24, section 6). The run before r24, r23 of
+passed on it with the same figures, and again on ``1f40edb``. Its gatesim
+check alone at 1.2 GHz passed on the r24 layout. No whole sign-off has run
+on that bench (run record of r24, section 6). The run before r24, r23 of
 ``c115c59``, had failed the 1.2 GHz sign-off's electrical check on one
 hold cell's slew, which the ECO stage's move of such cells mends (commit
 ``e0e902e``). CI (``.ci/run`` on a clean clone with an empty home) passed
